@@ -1,6 +1,6 @@
 # Floorplan, power grid, placement and the slice's views
 
-FLOORPLAN_UTIL ?= 0.42
+FLOORPLAN_UTIL ?= 0.46
 PLACE_DENSITY ?= 0.60
 SLICE_DIR := $(BUILD)/aps_slice
 FUNC_SDC := sdc/$(LEVEL).func.sdc
@@ -154,7 +154,9 @@ $(LEVEL_DIR)/abstract.inputs: FORCE
 $(LEVEL_DIR)/aps_slice_%.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL_DIR)/abstract.inputs
 	$(call run_stage,4_abstract_$*,flow/pnr/abstract.tcl,CORNER=$* VIEW_SDC=$(FUNC_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
-$(LEVEL_DIR)/aps_slice.lef: $(LEVEL_DIR)/aps_slice_SS.lib
+# cut the obstructions free around the pins, which write_abstract_lef covers
+$(LEVEL_DIR)/aps_slice.lef: $(LEVEL_DIR)/aps_slice_SS.lib flow/pnr/lef_pin_cutouts.py
+	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(LEVEL_DIR)/aps_slice_bloated.lef $@ --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 else
 abstract:
 	$(error abstract is made for LEVEL=aps_slice only)

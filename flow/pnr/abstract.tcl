@@ -32,9 +32,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 puts "Wrote $level_dir/${level}_$corner.lib from $source_stage"
 
-# write the abstract once, from the slow-corner session
+# write the abstract once, from the slow-corner session; make cuts its pins free afterwards
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
-    puts "Wrote $level_dir/$level.lef"
+    write_abstract_lef -bloat_occupied_layers $level_dir/${level}_bloated.lef
+    puts "Wrote $level_dir/${level}_bloated.lef"
 }
 puts [format "Timing view done in %d s" [expr {[clock seconds] - $start}]]

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 puts [format "Netlist area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # utilization of the floorplan before repair, tree and hold buffers
-set floorplan_util [expr {[info exists ::env(FLOORPLAN_UTIL)] ? $::env(FLOORPLAN_UTIL) : 0.42}]
+set floorplan_util [expr {[info exists ::env(FLOORPLAN_UTIL)] ? $::env(FLOORPLAN_UTIL) : 0.46}]
 
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
@@ -44,13 +44,13 @@ proc snap_down {value step} {
 set south_strip 3.24
 set north_channel 10.8
 set slice_gap 2.16
-set logic_column 40.0
+set logic_column 48.0
 set macro_width 8.36
 set macro_height 33.6
 set back_step [snap_up $macro_width $site_width]
 
 if {$level eq "aps_slice"} {
-    # keep the top 2:1 with its 40 um column: 2 (strip + Hs + channel + row) = 2 backs + column + 4 Ws + 3 gaps
+    # keep the top 2:1 with its 48 um column: 2 (strip + Hs + channel + row) = 2 backs + column + 4 Ws + 3 gaps
     set core_area [expr {($cell_area + $macro_area) / $floorplan_util}]
     set aspect_offset [expr {(2 * $back_step + $logic_column + 3 * $slice_gap) / 2.0 - $south_strip - $north_channel - $row_height}]
     set slice_width [expr {(-$aspect_offset + sqrt($aspect_offset * $aspect_offset + 8.0 * $core_area)) / 4.0}]

@@ -13,6 +13,17 @@ proc bus_bits {args} {
     return [lsort -dictionary $names]
 }
 
+# Pins are drawn at their layer's minimum width, since the router finds no legal
+# access on a pin whose width is off the layer's width table (0.024 um on M3).
+set pin_widths [dict create M3 0.018 M4 0.024 M5 0.024]
+set pin_depth 0.144
+
+proc pin_size {layer edge} {
+    global pin_widths pin_depth
+    set width [dict get $pin_widths $layer]
+    return [expr {$edge eq "west" ? [list $pin_depth $width] : [list $width $pin_depth]}]
+}
+
 proc on_track {value layer} {
     global pin_tracks
     lassign [dict get $pin_tracks $layer] offset pitch
@@ -32,7 +43,7 @@ proc place_pin_row {names layers edge from to} {
             north {set location [list $along $die_height]}
             west  {set location [list 0 $along]}
         }
-        place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size {0.024 0.144} -force_to_die_boundary
+        place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size [pin_size $layer $edge] -force_to_die_boundary
     }
     puts [format "  %-5s %3d pins on %-7s %7.3f to %7.3f um, %.3f um apart" $edge $count $layers $from $to $step]
 }
@@ -49,7 +60,7 @@ if {$level eq "aps_slice"} {
     set east_half [concat [lrange $row_bits 64 127] [lrange $lvl_bits 48 95]]
     set middle [expr {$die_width / 2.0}]
     place_pin_row $west_half M3 north 0.5 [expr {$middle - 0.5}]
-    place_pin -pin_name clk -layer M3 -location [list [on_track $middle M3] $die_height] -pin_size {0.024 0.144} -force_to_die_boundary
+    place_pin -pin_name clk -layer M3 -location [list [on_track $middle M3] $die_height] -pin_size [pin_size M3 north] -force_to_die_boundary
     place_pin_row $east_half M3 north [expr {$middle + 0.5}] [expr {$die_width - 0.5}]
 } else {
     set block [ord::get_db_block]
@@ -70,7 +81,7 @@ if {$level eq "aps_slice"} {
             set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
             set x [expr {($inst_x + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
             set layer [[$box getTechLayer] getName]
-            place_pin -pin_name $port -layer $layer -location [list $x 0] -pin_size {0.024 0.144} -force_to_die_boundary
+            place_pin -pin_name $port -layer $layer -location [list $x 0] -pin_size [pin_size $layer south] -force_to_die_boundary
             incr count
         }
         puts [format "  south %3d pins below %s" $count $slice]
