@@ -98,9 +98,11 @@ The outline of each level is computed by the floorplan script from the synthesiz
 
 **Slice.** Four ``fakeregfile_128x64`` macros (8.36 x 33.6 um, every pin on the west edge on M4) stand in one row near the north edge, below a band of at least 14 um of rows for the broadcast's port registers and the table's write stage. West to east they are FN, channel, N, FN, channel, N, so that each pair's pin edges face a logic channel and the backs of the two middle macros abut. A channel must hold rows of at least 14 um after a keep-out of 0.54 um at each pin edge, or the rows get no tap cell, so the slice is at least 2 x 8.36 + 2 x (8.36 + 14.148 + 2 x 0.54) = 63.9 um wide. The lookup datapath from P2 to P8 fills the southern two thirds. Descriptor and decision pins are on the south edge, in the order ``desc_valid``, ``desc_data[0]`` to ``desc_data[95]``, ``desc_ready``, ``dec_valid``, ``dec_tag[0]`` to ``dec_tag[15]``, ``dec_uplink[0]`` to ``dec_uplink[4]`` from west to east. Every other pin is on the north edge, with ``clk`` at its middle. The slice routes on M1 to M5.
 
-The core area is the synthesized standard-cell and macro area divided by the floorplan utilization of 42%. Placement buffers, the scan swap and legalization bring that to about 44 to 46% at placement, and the clock tree, timing repair and hold buffers add the rest of the way to the 52% that the requirements set for the final database. Width and height are then solved together so that the top, with its 40 um column, stays a 2:1 rectangle.
+The core area is the synthesized standard-cell and macro area divided by the floorplan utilization of 46%. Placement buffers, the scan swap and legalization bring that to about 49% at placement, and the clock tree, timing repair and hold buffers add the rest of the way to the 52% that the requirements set for the final database. The build at 42% grew to 47.7% by its final database, a factor of 1.136, so 0.52 / 1.136 gives the 46%. Width and height are then solved together so that the top, with its 48 um column, stays a 2:1 rectangle.
 
-**Top.** The top's own logic stands in a column of about 40 um at the west end, beside the ring, clock and scan pins on the west edge and above the report and queue-depth pins. Its five macros stand in two columns with their pin edges facing the logic: the west column is FN, the east column N. The four slices stand east of it in a row along the south edge, all in orientation N, with gaps of about 2.3 um between them (the limit is 12 um). A north channel of 10.8 um above the slices carries the clock trunk and the broadcast, and a south strip of 3.24 um holds the port buffers. From west to east the south edge carries the reports, the queue depths, then each slice's descriptor and decision pins directly under that slice and in the slice's own order, 931 pins in all. The top routes on M1 to M7 and crosses the slices on M6 and M7.
+**Outline.** With the slice netlist of 3,687 um2 of cells and 1,124 um2 of macros, the core is 4,811 / 0.46 = 10,458 um2. The top's height is the south strip, the slice, the north channel and one row (3.24 + H + 10.8 + 0.27 um), and its width is twice that. The width holds two macro backs of 8.37 um, the 48 um column, four slices and three gaps of 2.16 um, so the slice width W solves 4 W\ :sup:`2` + 2 a W = 2 x 10,458 with a = (2 x 8.37 + 48 + 3 x 2.16) / 2 - 14.31 = 21.30 um. W comes to 67.18 um, above the 63.9 um that the channels need. Each macro channel is then (W - 2 x 8.37) / 2 - 8.36 = 16.86 um, rounded up to the site grid, which makes the slice 67.284 um wide, and its height is the core area over that width in pairs of rows plus a row at each edge, 156.060 um. The top is then 340.848 x 170.370 um, with slices 69.552 um apart (gaps of 2.268 um) and a logic column of 48.06 um. These two outlines stand from RTL freeze on, and the floorplan check holds each placed level to its own.
+
+**Top.** The top's own logic stands in a column of about 48 um at the west end, beside the ring, clock and scan pins on the west edge and above the report and queue-depth pins. Its five macros stand in two columns with their pin edges facing the logic: the west column is FN, the east column N. The four slices stand east of it in a row along the south edge, all in orientation N, with gaps of 2.268 um between them (the limit is 12 um). A north channel of 10.8 um above the slices carries the clock trunk and the broadcast, and a south strip of 3.24 um holds the port buffers. From west to east the south edge carries the reports, the queue depths, then each slice's descriptor and decision pins directly under that slice and in the slice's own order, 931 pins in all. The top routes on M1 to M7 and crosses the slices on M6 and M7.
 
 Power grid
 ----------

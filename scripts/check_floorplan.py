@@ -20,9 +20,12 @@ TABLE_MACRO = "fakeregfile_128x64"
 QUEUE_MACRO = "fakeregfile_64x64"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# placed utilization, leaving 7 to 15 points for the tree and repair below the final 52%
-SLICE_PLACED_UTIL = (0.36, 0.45)
+# placed utilization, leaving 2 to 7 points for the tree and repair below the final 52%
+SLICE_PLACED_UTIL = (0.45, 0.50)
 SLICE_MACRO_HALO = 0.54
+
+# die outlines of the implementation plan (Floorplan, Outline), held from RTL freeze on
+OUTLINES = {"aps_slice": (67.284, 156.060), "aps_top": (340.848, 170.370)}
 TOP_MACRO_HALO = 1.08
 
 failures = []
@@ -125,6 +128,9 @@ ports = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigTy
 instances = list(block.getInsts())
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 print(f"  die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um")
+outline_width, outline_height = OUTLINES[level]
+check(abs(die_x1 - die_x0 - outline_width) < 1e-3 and abs(die_y1 - die_y0 - outline_height) < 1e-3, "outline",
+      f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, planned {outline_width:.3f} x {outline_height:.3f} um")
 
 # Utilization: standard cells, taps and macros over the core
 core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
