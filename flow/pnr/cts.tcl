@@ -15,6 +15,91 @@ set scan_enable_net [[$block findBTerm scan_en] getNet]
 if {[llength [$scan_enable_net getITerms]] > 1} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable_net getName] -buffer_name scan_en_port_buffer
 }
+
+# Split a list of sink pins at the median of the wider side of their box, until each
+# group has at most group_size pins and spans at most max_span um
+proc split_sinks {points group_size max_span} {
+    set count [llength $points]
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set width [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
+    set height [ord::dbu_to_microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+    if {$count <= $group_size && ($count < 16 || max($width, $height) <= $max_span)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {$count / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $group_size $max_span] \
+        [split_sinks [lrange $sorted $half end] $group_size $max_span]]
+}
+
+# Copy each large clock gate for every group of its flops, placed at the group's centre.
+# The smoother's gates drive 384 and 512 flops across the column and the south strip,
+# and their deep subtrees set the latency that the tree builder padded every branch to.
+if {$level eq "aps_top"} {
+    set gate_count 0
+    set copy_count 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set points {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend points [list $iterm $x $y]
+            }
+        }
+        set groups [split_sinks $points 48 60]
+        if {[llength $groups] == 1} {
+            continue
+        }
+        incr gate_count
+
+        # keep the original gate on the group nearest to it
+        lassign [$gate getLocation] gate_x gate_y
+        set nearest -1
+        set nearest_distance -1
+        set centres {}
+        foreach group $groups {
+            set centre_x [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set centre_y [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            set distance [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
+            if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                set nearest [llength $centres]
+                set nearest_distance $distance
+            }
+            lappend centres [list $centre_x $centre_y]
+        }
+
+        # copy the gate for every other group, on the same clock, enable and test enable
+        foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
+            if {$index == $nearest} {
+                continue
+            }
+            set copy_name [$gate getName]_group$index
+            set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+            foreach pin_name {CLK ENA SE} {
+                [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+            }
+            set copy_net [odb::dbNet_create $block ${copy_name}_clock]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation {*}$centre
+            $copy setPlacementStatus PLACED
+            incr copy_count
+        }
+        puts "  [$gate getName]: [llength $groups] groups of [join [lmap group $groups {llength $group}] {, }] flops"
+    }
+    puts "Split $gate_count clock gates, $copy_count copies added"
+}
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 0 -right 0
@@ -34,11 +119,122 @@ foreach inst [$block getInsts] {
 }
 puts "Took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off the tree"
 
+# Place a clock buffer at (x, y) in um on input_net and return the net that it drives
+proc add_clock_buffer {name x y input_net} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Build the top's trunk by hand, and leave the tree builder only the trees under its taps.
+# On its own it put the root between the slices and ran branches through the channels twice.
+if {$level eq "aps_top"} {
+    set units [$block getDbUnitsPerMicron]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "aps_slice"} {
+            lappend slices [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+    set slice_edges [lmap slice $slices {[$slice getBBox] xMin}]
+    set slice_box [[lindex $slices 0] getBBox]
+    set slice_middle [expr {([$slice_box yMin] + [$slice_box yMax]) / 2}]
+    set die_height [[$block getDieArea] yMax]
+    set column_x [expr {[lindex $slice_edges 0] / 2.0 / $units}]
+    set north_y [expr {([$slice_box yMax] + $die_height) / 2.0 / $units}]
+    set south_y [expr {[$slice_box yMin] / 2.0 / $units}]
+
+    # sort the clock's loads into four bands of the column and the strips north and south of each slice
+    set clock_net [[$block findBTerm clk] getNet]
+    set regions [dict create]
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$x < [lindex $slice_edges 0]} {
+            set region column[expr {4 * $y / $die_height}]
+        } else {
+            set side [expr {$y > $slice_middle ? "north" : "south"}]
+            set column -1
+            foreach edge $slice_edges {
+                if {$x > $edge} {
+                    incr column
+                }
+            }
+            set region $side$column
+        }
+        dict lappend regions $region $iterm
+        $iterm disconnect
+    }
+
+    # root next to the port
+    lassign [[[$block findBTerm clk] getBBox] ll] port_x port_y
+    set port_y [expr {double($port_y) / $units}]
+    set root_net [add_clock_buffer clock_root 1.0 $port_y $clock_net]
+    set trunk_nets [list [$root_net getName]]
+
+    # slice chain along the north channel, one buffer above each slice's clock pin
+    set slice_net [add_clock_buffer clock_slice_feed $column_x [expr {($port_y + $north_y) / 2}] $root_net]
+    lappend trunk_nets [$slice_net getName]
+    foreach slice $slices index {0 1 2 3} {
+        set pin [$slice findITerm clk]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set slice_net [add_clock_buffer clock_slice_trunk$index [expr {double($pin_x) / $units}] $north_y $slice_net]
+        lappend trunk_nets [$slice_net getName]
+        $pin disconnect
+        $pin connect $slice_net
+    }
+
+    # top trunk in the column, with chains along the north and south strips
+    set top_net [add_clock_buffer clock_top_trunk $column_x $port_y $root_net]
+    set south_feed [add_clock_buffer clock_south_feed $column_x [expr {($port_y + $south_y) / 2}] $top_net]
+    lappend trunk_nets [$top_net getName] [$south_feed getName]
+    set strip_nets [dict create]
+    foreach side {north south} feed [list $top_net $south_feed] strip_y [list $north_y $south_y] {
+        set strip_net $feed
+        foreach edge $slice_edges index {0 1 2 3} {
+            set strip_net [add_clock_buffer clock_${side}_trunk$index [expr {double($edge) / $units}] $strip_y $strip_net]
+            lappend trunk_nets [$strip_net getName]
+            dict set strip_nets $side$index $strip_net
+        }
+    }
+
+    # one tap for each region, at the centre of its loads
+    foreach region [lsort [dict keys $regions]] {
+        set sinks [dict get $regions $region]
+        set feed [expr {[dict exists $strip_nets $region] ? [dict get $strip_nets $region] : $top_net}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $sinks] / double($units)}]
+        set centre_y [expr {$sum_y / [llength $sinks] / double($units)}]
+        set tap_net [add_clock_buffer clock_tap_$region $centre_x $centre_y $feed]
+        foreach iterm $sinks {
+            $iterm connect $tap_net
+        }
+        puts "  clock_tap_$region drives [llength $sinks] sinks"
+    }
+    set_cts_config -skip_nets $trunk_nets
+}
+
 # Build the tree of BUFx12 on M5 wires; the platform's clock wire model is nearly three times M5's resistance
 set clock_buffer BUFx12f_ASAP7_75t_L
 set tree_options {}
 
-# The tree builder puts clock gates on the macro tree beside the slices, and at the top it clustered
+# The tree builder puts clock gates on a macro tree of their own, and at the top it once clustered
 # them 314 um wide, which gave 380 um sink wires. Clusters of ten within 50 um are taken there instead.
 if {$level eq "aps_top"} {
     set tree_options {-macro_clustering_size 10 -macro_clustering_max_diameter 50}
@@ -48,7 +244,7 @@ puts [format "Tree built at %d s" [expr {[clock seconds] - $start}]]
 
 # Give each SRAM a leaf buffer of its own, fed from the same net as the nearest register leaf buffer.
 # The SRAM then sees a leaf's latency, and its two clock pins (25 fF each) load no register leaf.
-proc nearest_leaf_buffer {iterm clock_net_name} {
+proc nearest_leaf_buffer {iterm leaf_pattern} {
     set block [ord::get_db_block]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -56,7 +252,7 @@ proc nearest_leaf_buffer {iterm clock_net_name} {
     set best_buffer NULL
     set best_distance -1
     foreach net [$block getNets] {
-        if {![regexp "^clknet_leaf_\\d+_${clock_net_name}_regs\$" [$net getName]]} {
+        if {![regexp $leaf_pattern [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -81,7 +277,11 @@ foreach {iterm net_name} $sram_clock_pins {
     set sram [$iterm getInst]
     set leaf_net [$block findNet sram_clock_[$sram getId]]
     if {$leaf_net eq "NULL"} {
-        set leaf_buffer [nearest_leaf_buffer $iterm $net_name]
+        set leaf_pattern "^clknet_leaf_\\d+_${net_name}_regs\$"
+        if {$level eq "aps_top"} {
+            set leaf_pattern {^clknet_leaf_\d+_clock_tap_}
+        }
+        set leaf_buffer [nearest_leaf_buffer $iterm $leaf_pattern]
         if {$leaf_buffer eq "NULL"} {
             error "no register leaf of $net_name near [$sram getName]"
         }
@@ -99,6 +299,88 @@ foreach {iterm net_name} $sram_clock_pins {
     $iterm connect $leaf_net
 }
 global_connect
+
+# Even out the taps and the slices at SS with buffers in front of them, because the tree
+# builder's own estimates missed by up to 200 ps on the strips. Each slice pin is aimed
+# ahead of the registers by the max_clock_tree_path of its view.
+if {$level eq "aps_top"} {
+    set view [open $::env(SLICE_LIB)]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] match slice_insertion
+    close $view
+    set delay_cell BUFx4f_ASAP7_75t_L
+
+    # map every register clock pin to the tap above it
+    set tap_pins [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[lsearch [get_full_name [get_property $pin clocks]] clk] < 0} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        while {$iterm ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[string match clock_tap_* [$inst getName]]} {
+                dict lappend tap_pins [$inst getName] $pin
+                break
+            }
+            set iterm [$inst findITerm A]
+            if {$iterm eq "NULL"} {
+                set iterm [$inst findITerm CLK]
+            }
+        }
+    }
+
+    # measure each tap's mean register arrival and each slice's flops, then pad the early ones
+    for {set round 0} {$round < 30} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        dict for {tap pins} $tap_pins {
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            }
+            dict set arrivals $tap/A [expr {$sum / [llength $pins]}]
+        }
+        foreach slice [get_cells u_slice*] {
+            dict set arrivals [get_full_name $slice]/clk [expr {[get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise] + $slice_insertion}]
+        }
+        if {$round == 0} {
+            set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+            puts [format "Balancing taps and slices to %.1f ps at SS" $target]
+            dict for {load arrival} $arrivals {
+                puts [format "  %-28s %6.1f ps" $load $arrival]
+            }
+        }
+
+        # add about two thirds of the missing delay a round, a buffer being some 20 ps
+        set inserted 0
+        dict for {load arrival} $arrivals {
+            set missing [expr {$target - $arrival}]
+            if {$missing < 12} {
+                continue
+            }
+            set load_pin [get_pins $load]
+            lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set prefix clock_balance_[string map {/ _ . _} [get_full_name [$load_pin instance]]]
+            for {set count 0} {$count < max(1, int($missing / 30))} {incr count} {
+                insert_buffer -buffer_cell $delay_cell -load_pins $load_pin -location $location \
+                    -buffer_name ${prefix}_$round$count -net_name ${prefix}_$round$count
+                incr inserted
+            }
+        }
+        if {$inserted == 0} {
+            break
+        }
+        puts "  round $round: $inserted buffers"
+    }
+    dict for {load arrival} $arrivals {
+        puts [format "  %-28s %6.1f ps" $load $arrival]
+    }
+}
 
 # Legalize the tree buffers
 detailed_placement
@@ -123,15 +405,7 @@ repair_timing -setup -setup_margin 10 -verbose
 report_corner_slack 4_cts_setup
 
 # Repair hold at both corners, SRAM inputs included (50 ps in their Liberty)
-if {$level eq "aps_top"} {
-    # The top's tree leaves about 250 ps of skew between its register groups, and full hold repair
-    # ran out of buffers (RSZ-0060) at 10,000. It stops at a tenth of the cells to leave room for routing.
-    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose} message]} {
-        puts "Hold repair stopped: $message"
-    }
-} else {
-    repair_timing -hold -hold_margin 15 -verbose
-}
+repair_timing -hold -hold_margin 15 -verbose
 buffer_hold_endpoints cts -placement
 report_corner_slack 4_cts_hold
 
