@@ -88,6 +88,34 @@ proc snake_order {insts band} {
     return $ordered
 }
 
+# Return the centre of a port's first pin, in database units
+proc port_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the index of the unit whose first or last flop is nearest a point,
+# skipping spare flops, or -1 when every unit is a spare
+proc nearest_unit {units point use_last} {
+    lassign $point x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $units {
+        set flop [expr {$use_last ? [lindex $unit end] : [lindex $unit 0]}]
+        if {![string match spare_* [$flop getName]]} {
+            lassign [$flop getLocation] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return $best
+}
+
 # Collect the scan flops of each clock port
 set flops_of [dict create]
 foreach inst [$block getInsts] {
@@ -166,7 +194,7 @@ dict for {port chain_bits} $level_plan {
     set current {}
     set done 0
     foreach unit $units {
-        lappend current {*}$unit
+        lappend current $unit
         incr done [llength $unit]
         if {$done >= ([llength $chains] + 1) * $total / double($chain_count) - 0.5 && [llength $chains] < $chain_count - 1} {
             lappend chains $current
@@ -175,12 +203,28 @@ dict for {port chain_bits} $level_plan {
     }
     lappend chains $current
 
-    foreach bit $chain_bits flops $chains {
+    foreach bit $chain_bits chain_units $chains {
         set in_term [$block findBTerm "scan_in\[$bit\]"]
         set out_term [$block findBTerm "scan_out\[$bit\]"]
         if {$in_term eq "NULL" || $out_term eq "NULL"} {
             error "stitch_chains: no port scan_in\[$bit\] or scan_out\[$bit\]"
         }
+
+        # The snake leaves a chain's ends wherever its share of rows ends, which can
+        # be the far side of the die from the scan ports. Take the chain's flop nearest
+        # scan_in to the front and the one nearest scan_out to the end, so that no port
+        # hangs on a long wire. Spare flops are left in the middle, because the legalizer
+        # can still move them far.
+        set first [nearest_unit $chain_units [port_location $in_term] 0]
+        if {$first > 0} {
+            set chain_units [concat [lrange $chain_units $first $first] [lreplace $chain_units $first $first]]
+        }
+        set last [nearest_unit [lrange $chain_units 1 end] [port_location $out_term] 1]
+        if {$last >= 0} {
+            incr last
+            set chain_units [concat [lreplace $chain_units $last $last] [lrange $chain_units $last $last]]
+        }
+        set flops [concat {*}$chain_units]
 
         # Feed the chain from its scan_in port, or from its port buffer
         set previous [$in_term getNet]
