@@ -49,32 +49,30 @@ module aps_queue_level (
     // clamp the shift
     assign shift = (smooth_k > 3'd4) ? 3'd4 : smooth_k;
 
-    // Each pair of uplinks has its own one-hot copy of the shift to cut the fan-out, so a change of SMOOTH_K is seen one cycle later.
-    // The keep attribute stops synthesis from merging the equal copies back into one.
-    for (genvar group = 0; group < 16; group++) begin : g_group
-        logic [4:0] select;
+    // Every group of eight uplinks compares with its own copy of the thresholds, one cycle
+    // behind the registers, so that no threshold bit crosses the column. The keep attribute
+    // stops synthesis from merging the equal copies back into one.
+    for (genvar group = 0; group < 4; group++) begin : g_group
+        logic [83:0] threshold_copy;
 
         (* keep *)
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                select <= 5'b00100;
-            end else begin
-                select <= 5'b00001 << shift;
-            end
+            threshold_copy <= thresholds;
         end
     end
 
     for (genvar uplink = 0; uplink < 32; uplink++) begin : g_uplink
         logic [4:0]  select;
         logic [15:0] average;
-        logic [19:0] scaled;
-        logic [19:0] inverted;
-        logic [19:0] target;
-        logic [19:0] partial_sum;
-        logic [18:0] partial_carry;
-        logic [19:0] total;
+        logic [11:0] level_average;
+        logic [11:0] uplink_depth;
+        logic [15:0] shifted_average;
+        logic [15:0] scaled_depth;
+        logic        remainder;
+        logic [15:0] partial_sum;
+        logic [14:0] partial_carry;
         logic [15:0] next_average;
-        logic [11:0] integer_part;
+        logic [83:0] threshold_copy;
         logic [6:0]  above;
         logic [2:0]  level;
         logic        first_sum;
@@ -83,38 +81,46 @@ module aps_queue_level (
         logic        second_carry;
         logic        third_carry;
 
-        assign select = g_group[uplink / 2].select;
-
-        // A + ((16d - A) >>> k) is computed as ((A << k) - A + 16d) >> k, which is exact because A << k has k zero bits.
-        always_comb begin
-            scaled = 20'd0;
-            for (int amount = 0; amount < 5; amount++) begin
-                scaled = scaled | ((20'(average) << amount) & {20{select[amount]}});
+        // Each uplink has its own one-hot copy of the shift to cut the fan-out, so a change
+        // of SMOOTH_K is seen one cycle later, by the depth and the average alike.
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                select <= 5'b00100;
+            end else begin
+                select <= 5'b00001 << shift;
             end
         end
 
-        assign inverted = ~20'(average);
-        assign target = {4'd0, depth[12 * uplink +: 12], 4'd0};
+        // A + ((16d - A) >>> k) equals A - (A >> k) - r + (d << (4 - k)), where r is 1 when
+        // the k bits shifted out of A are not all 0. The low four bits of 16d are 0, so the
+        // floor of the arithmetic shift falls on A alone and the sum is exact in 16 bits.
+        assign uplink_depth = depth[12 * uplink +: 12];
 
-        // add the three terms, the 1 of the negation in the free carry bit
-        assign partial_sum = scaled ^ inverted ^ target;
-        assign partial_carry = (scaled[18:0] & inverted[18:0]) | (scaled[18:0] & target[18:0]) | (inverted[18:0] & target[18:0]);
+        always_comb begin
+            shifted_average = 16'd0;
+            scaled_depth = 16'd0;
+            remainder = 1'b0;
+            for (int amount = 0; amount < 5; amount++) begin
+                shifted_average = shifted_average | ((average >> amount) & {16{select[amount]}});
+                scaled_depth = scaled_depth | ((16'(uplink_depth) << (4 - amount)) & {16{select[amount]}});
+                remainder = remainder | (select[amount] && ((average & 16'((1 << amount) - 1)) != 16'd0));
+            end
+        end
+
+        // add A, the inverted shift and the scaled depth, with 1 - r in the free carry bit
+        assign partial_sum = average ^ ~shifted_average ^ scaled_depth;
+        assign partial_carry = (average[14:0] & ~shifted_average[14:0]) | (average[14:0] & scaled_depth[14:0]) | (~shifted_average[14:0] & scaled_depth[14:0]);
 
         aps_top_adder #(
-            .WIDTH (20)
+            .WIDTH (16)
         ) u_adder (
             .a   (partial_sum),
-            .b   ({partial_carry, 1'b1}),
-            .sum (total)
+            .b   ({partial_carry, !remainder}),
+            .sum (next_average)
         );
 
-        always_comb begin
-            next_average = 16'd0;
-            for (int amount = 0; amount < 5; amount++) begin
-                next_average = next_average | (total[amount +: 16] & {16{select[amount]}});
-            end
-        end
-
+        (* keep *)
         always_ff @(posedge average_clock) begin
             if (!rst_n) begin
                 average <= 16'd0;
@@ -123,15 +129,27 @@ module aps_queue_level (
             end
         end
 
+        // The compares take their own copy of the integer part, so that the update
+        // loop and the level logic can be placed apart. Both copies are kept, because
+        // synthesis would otherwise merge the plain one into the kept one.
+        (* keep *)
+        always_ff @(posedge average_clock) begin
+            if (!rst_n) begin
+                level_average <= 12'd0;
+            end else begin
+                level_average <= next_average[15:4];
+            end
+        end
+
         // count the thresholds at or below the integer part
-        assign integer_part = average[15:4];
+        assign threshold_copy = g_group[uplink / 8].threshold_copy;
 
         for (genvar index = 0; index < 7; index++) begin : g_threshold
             aps_top_compare #(
                 .WIDTH (12)
             ) u_compare (
-                .a        (integer_part),
-                .b        (thresholds[12 * index +: 12]),
+                .a        (level_average),
+                .b        (threshold_copy[12 * index +: 12]),
                 .at_least (above[index])
             );
         end

@@ -157,12 +157,29 @@ module aps_register_file (
         );
     end
 
-    // Reads take two cycles: each copy's address mux and the top's own registers
-    // are sampled first, and the slice is chosen in the next cycle. In one cycle the
-    // read of a copy spread over the top's column missed the period by 400 ps.
+    // Reads take three cycles, because the copies are spread over the top's column.
+    // Each copy first registers its own one-hot select, then its AND-OR mux, and the
+    // slice is chosen in the last cycle. The address is held for the whole access.
     for (genvar slice = 0; slice < 4; slice++) begin : g_copy_read
+        logic [38:0] select;
+        logic [15:0] selected;
+
+        (* keep *)
         always_ff @(posedge clk) begin
-            copy_read[slice] <= (access_address[5:0] < 6'd39) ? copy_value[slice][access_address[5:0]] : 16'd0;
+            for (int address = 0; address < 39; address++) begin
+                select[address] <= access_address[5:0] == 6'(address);
+            end
+        end
+
+        always_comb begin
+            selected = 16'd0;
+            for (int address = 0; address < 39; address++) begin
+                selected = selected | (copy_value[slice][address] & {16{select[address]}});
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            copy_read[slice] <= selected;
         end
     end
 

@@ -20,6 +20,7 @@ module aps_ring_port (
 
     logic request_seen;
     logic capture;
+    logic read_wait;
     logic read_done;
 
     aps_sync u_request_sync (
@@ -29,7 +30,7 @@ module aps_ring_port (
     );
 
     // capture the held request once on the rising request
-    assign capture = rst_n && request_seen && !access && !read_done && !acknowledge;
+    assign capture = rst_n && request_seen && !access && !read_wait && !read_done && !acknowledge;
 
     // The ring side holds direction, address and data while its request is high,
     // so they are sampled here only after the request has passed the synchronizer.
@@ -50,12 +51,14 @@ module aps_ring_port (
         end
     end
 
-    // register file read data follows the access by one cycle
+    // register file read data follows the access by two cycles
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            read_wait <= 1'b0;
             read_done <= 1'b0;
         end else begin
-            read_done <= access;
+            read_wait <= access;
+            read_done <= read_wait;
         end
     end
 
