@@ -63,14 +63,19 @@ module aps_queue_level (
 
     for (genvar uplink = 0; uplink < 32; uplink++) begin : g_uplink
         logic [4:0]  select;
+        logic        running;
         logic [15:0] average;
+        logic [15:0] kept_average;
         logic [11:0] level_average;
         logic [11:0] uplink_depth;
-        logic [15:0] shifted_average;
         logic [15:0] scaled_depth;
         logic        remainder;
-        logic [15:0] partial_sum;
-        logic [14:0] partial_carry;
+
+        // Synthesis keeps the shifted average and the carry-save terms as nets. Without
+        // them ABC folds the adder into a long carry chain when it recovers area.
+        (* keep *) logic [15:0] shifted_average;
+        (* keep *) logic [15:0] partial_sum;
+        (* keep *) logic [14:0] partial_carry;
         logic [15:0] next_average;
         logic [83:0] threshold_copy;
         logic [6:0]  above;
@@ -86,9 +91,11 @@ module aps_queue_level (
         (* keep *)
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                select <= 5'b00100;
+                select <= 5'b00000;
+                running <= 1'b0;
             end else begin
                 select <= 5'b00001 << shift;
+                running <= 1'b1;
             end
         end
 
@@ -108,9 +115,13 @@ module aps_queue_level (
             end
         end
 
+        // In reset the select is 0 and the average is masked, so the sum below is 0 and
+        // the average needs no reset gate at the end of its loop.
+        assign kept_average = average & {16{running}};
+
         // add A, the inverted shift and the scaled depth, with 1 - r in the free carry bit
-        assign partial_sum = average ^ ~shifted_average ^ scaled_depth;
-        assign partial_carry = (average[14:0] & ~shifted_average[14:0]) | (average[14:0] & scaled_depth[14:0]) | (~shifted_average[14:0] & scaled_depth[14:0]);
+        assign partial_sum = kept_average ^ ~shifted_average ^ scaled_depth;
+        assign partial_carry = (kept_average[14:0] & ~shifted_average[14:0]) | (kept_average[14:0] & scaled_depth[14:0]) | (~shifted_average[14:0] & scaled_depth[14:0]);
 
         aps_top_adder #(
             .WIDTH (16)
@@ -120,25 +131,13 @@ module aps_queue_level (
             .sum (next_average)
         );
 
-        (* keep *)
-        always_ff @(posedge average_clock) begin
-            if (!rst_n) begin
-                average <= 16'd0;
-            end else begin
-                average <= next_average;
-            end
-        end
-
         // The compares take their own copy of the integer part, so that the update
         // loop and the level logic can be placed apart. Both copies are kept, because
-        // synthesis would otherwise merge the plain one into the kept one.
+        // synthesis would otherwise merge them into one.
         (* keep *)
         always_ff @(posedge average_clock) begin
-            if (!rst_n) begin
-                level_average <= 12'd0;
-            end else begin
-                level_average <= next_average[15:4];
-            end
+            average <= next_average;
+            level_average <= next_average[15:4];
         end
 
         // count the thresholds at or below the integer part
@@ -164,12 +163,10 @@ module aps_queue_level (
         assign level[1] = first_carry ^ second_carry ^ third_carry;
         assign level[2] = (first_carry & second_carry) | (first_carry & third_carry) | (second_carry & third_carry);
 
+        // The level has no reset of its own. It is 0 from the third cycle of a reset on,
+        // when the average is 0 and the threshold copies hold their reset values.
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                lvl_level[3 * uplink +: 3] <= 3'd0;
-            end else begin
-                lvl_level[3 * uplink +: 3] <= level;
-            end
+            lvl_level[3 * uplink +: 3] <= level;
         end
     end
 
