@@ -63,22 +63,16 @@ module aps_queue_level (
 
     for (genvar uplink = 0; uplink < 32; uplink++) begin : g_uplink
         logic [4:0]  select;
+        logic [4:0]  depth_select;
         logic        running;
         logic [15:0] average;
-        logic [15:0] kept_average;
+        logic [15:0] masked_average;
         logic [11:0] level_average;
         logic [11:0] uplink_depth;
         logic [15:0] scaled_depth;
         logic        remainder;
-
-        // Synthesis keeps the shifted average and the carry-save terms as nets. Without
-        // them ABC folds the adder into a long carry chain when it recovers area.
-        (* keep *) logic [15:0] shifted_average;
-        (* keep *) logic [15:0] partial_sum;
-        (* keep *) logic [14:0] partial_carry;
         logic [15:0] next_average;
         logic [83:0] threshold_copy;
-        logic [6:0]  above;
         logic [2:0]  level;
         logic        first_sum;
         logic        first_carry;
@@ -86,15 +80,26 @@ module aps_queue_level (
         logic        second_carry;
         logic        third_carry;
 
-        // Each uplink has its own one-hot copy of the shift to cut the fan-out, so a change
-        // of SMOOTH_K is seen one cycle later, by the depth and the average alike.
+        // Synthesis keeps the shifted average, the carry-save terms and the compare results
+        // as nets. Without them ABC folds the adder and the level count into long chains
+        // when it recovers area, and the placed paths miss by about 100 ps.
+        (* keep *) logic [15:0] shifted_average;
+        (* keep *) logic [15:0] partial_sum;
+        (* keep *) logic [14:0] partial_carry;
+        (* keep *) logic [6:0]  above;
+
+        // Each uplink has its own one-hot copies of the shift, one for the average and one
+        // for the depth, to cut the fan-out. A change of SMOOTH_K is seen one cycle later,
+        // by the depth and the average alike.
         (* keep *)
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 select <= 5'b00000;
+                depth_select <= 5'b00000;
                 running <= 1'b0;
             end else begin
                 select <= 5'b00001 << shift;
+                depth_select <= 5'b00001 << shift;
                 running <= 1'b1;
             end
         end
@@ -110,18 +115,18 @@ module aps_queue_level (
             remainder = 1'b0;
             for (int amount = 0; amount < 5; amount++) begin
                 shifted_average = shifted_average | ((average >> amount) & {16{select[amount]}});
-                scaled_depth = scaled_depth | ((16'(uplink_depth) << (4 - amount)) & {16{select[amount]}});
+                scaled_depth = scaled_depth | ((16'(uplink_depth) << (4 - amount)) & {16{depth_select[amount]}});
                 remainder = remainder | (select[amount] && ((average & 16'((1 << amount) - 1)) != 16'd0));
             end
         end
 
-        // In reset the select is 0 and the average is masked, so the sum below is 0 and
+        // In reset the selects are 0 and the average is masked, so the sum below is 0 and
         // the average needs no reset gate at the end of its loop.
-        assign kept_average = average & {16{running}};
+        assign masked_average = average & {16{running}};
 
         // add A, the inverted shift and the scaled depth, with 1 - r in the free carry bit
-        assign partial_sum = kept_average ^ ~shifted_average ^ scaled_depth;
-        assign partial_carry = (kept_average[14:0] & ~shifted_average[14:0]) | (kept_average[14:0] & scaled_depth[14:0]) | (~shifted_average[14:0] & scaled_depth[14:0]);
+        assign partial_sum = masked_average ^ ~shifted_average ^ scaled_depth;
+        assign partial_carry = (masked_average[14:0] & ~shifted_average[14:0]) | (masked_average[14:0] & scaled_depth[14:0]) | (~shifted_average[14:0] & scaled_depth[14:0]);
 
         aps_top_adder #(
             .WIDTH (16)
