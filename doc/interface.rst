@@ -230,7 +230,7 @@ The ager lowers every quality of a row by one step toward zero, writes the row a
 
 Merges and aging share one read-modify-write pipeline and are applied in the order in which they start. An operation that starts while an earlier one on the same row is still in the pipeline sees that one's result. The master table and every slice table therefore equal the result of applying all operations in start order.
 
-Note that aging lowers a quality even when a report refreshed it one cycle earlier (see the design review table). A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
+Note that aging lowers a quality even when a report refreshed it one cycle earlier (see the design review table). A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within three. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
 
 Queue levels
 ------------
@@ -299,7 +299,7 @@ The node registers every frame, so a frame leaves one ring cycle after it arrive
 
 The node takes one request at a time. It is busy from the cycle it takes a request until the handshake with the core side has fully returned to idle. A write completes in the core and returns nothing. A read's data waits in the node until it leaves in the first empty slot, or in the slot of the next request that the node takes, so a ring full of requests cannot block it. A response is ``{1, 0, 0, 5'd0, address, data}``.
 
-A request crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, with address, data and direction held stable while the request is high. The core side performs the access in one ``clk`` cycle on a rising edge of its synchronized request and raises the acknowledge. A read's data is held stable while the acknowledge is high. If the core enters reset while a request is in flight, the node drops the request. A read then returns a response with ``retry`` set, and a write may or may not have been performed.
+A request crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, with address, data and direction held stable while the request is high. The core side takes the request on a rising edge of its synchronized request and performs the access in the next ``clk`` cycle. The read data and the acknowledge are registered three ``clk`` cycles after the access, for writes as for reads. A read's data is held stable while the acknowledge is high. If the core enters reset while a request is in flight, the node drops the request. A read then returns a response with ``retry`` set, and a write may or may not have been performed.
 
 Registers
 ---------
