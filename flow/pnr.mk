@@ -5,7 +5,7 @@ PLACE_DENSITY ?= 0.60
 SLICE_DIR := $(BUILD)/aps_slice
 FUNC_SDC := sdc/$(LEVEL).func.sdc
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-LATE_SCRIPTS := flow/pnr/corners.tcl flow/pnr/cts.tcl flow/pnr/route.tcl flow/pnr/final.tcl flow/pnr/abstract.tcl
+LATE_SCRIPTS := flow/pnr/corners.tcl flow/pnr/cts.tcl flow/pnr/route.tcl flow/pnr/final.tcl flow/pnr/eco.tcl flow/pnr/abstract.tcl
 PNR_SCRIPTS := flow/pnr.mk flow/platform.tcl $(wildcard flow/scan/*.tcl) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/pnr/*.tcl))
 PNR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS)
 PNR_ENV = LEVEL=$(LEVEL) LEVEL_DIR=$(LEVEL_DIR) LIB_CACHE=$(LIB_CACHE) SDC=$(FUNC_SDC) \

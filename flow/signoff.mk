@@ -70,7 +70,7 @@ signoff:
 	@echo "signoff: running the own checks on the final layouts and the RTL"
 	$(call signoff_step,slvt_slice,$(SUB_MAKE) slvt_share LEVEL=aps_slice SLVT_INPUT=$(BUILD)/aps_slice/6_final.def)
 	$(call signoff_step,slvt_top,$(SUB_MAKE) slvt_share LEVEL=aps_top SLVT_INPUT=$(BUILD)/aps_top/6_final.def)
-	$(call signoff_step,floorplan_slice,LEVEL=aps_slice DB=$(BUILD)/aps_slice/6_final.odb LIMITS=signoff/aps_slice.limits.toml \
+	$(call signoff_step,floorplan_slice,LEVEL=aps_slice STAGE=final DB=$(BUILD)/aps_slice/6_final.odb LIMITS=signoff/aps_slice.limits.toml \
 	    openroad -python -exit -no_init scripts/check_floorplan.py)
 	$(call signoff_step,floorplan_top,LEVEL=aps_top DB=$(BUILD)/aps_top/6_final.odb LIMITS=signoff/aps_top.limits.toml \
 	    openroad -python -exit -no_init scripts/check_floorplan.py)

@@ -4,6 +4,7 @@
 #   LEVEL=aps_slice DB=build/aps_slice/3_place.odb LIMITS=signoff/aps_slice.limits.toml \
 #       openroad -python -exit -no_init scripts/check_floorplan.py
 # DEF=file.def with LEFS="a.lef b.lef" and ROUTING_LAYERS=M2-M5 checks a DEF instead of the database.
+# STAGE=final holds the slice's utilization to the final window instead of the placed one.
 
 import os
 import re
@@ -22,6 +23,9 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # placed utilization, leaving 2 to 7 points for the tree and repair below the final 52%
 SLICE_PLACED_UTIL = (0.45, 0.50)
+
+# final utilization from the requirements' 52%, with room for the ECO's few cells
+SLICE_FINAL_UTIL = (0.52, 0.56)
 SLICE_MACRO_HALO = 0.54
 
 # die outlines of the implementation plan (Floorplan, Outline), held from RTL freeze on
@@ -138,8 +142,9 @@ cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight(
 utilization = cell_area / core_area
 print(f"  utilization {100 * utilization:.1f}% ({cell_area:.0f} of {core_area:.0f} um2)")
 if level == "aps_slice":
-    low, high = SLICE_PLACED_UTIL
-    check(low <= utilization <= high, "utilization", f"{100 * utilization:.1f}% placed, window {100 * low:.0f} to {100 * high:.0f}%")
+    stage = os.environ.get("STAGE", "placed")
+    low, high = SLICE_FINAL_UTIL if stage == "final" else SLICE_PLACED_UTIL
+    check(low <= utilization <= high, "utilization", f"{100 * utilization:.1f}% {stage}, window {100 * low:.0f} to {100 * high:.0f}%")
 
 # Rows: none under 14 um, none inside a macro keep-out
 halo = SLICE_MACRO_HALO if level == "aps_slice" else TOP_MACRO_HALO

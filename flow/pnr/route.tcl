@@ -25,8 +25,13 @@ estimate_parasitics -global_routing
 report_corner_slack 5_global_route
 puts [format "Global route done at %d s" [expr {[clock seconds] - $start}]]
 
-# Repair design rules and timing on global-route parasitics, rerouting the moved nets
-global_route -start_incremental
+# Repair design rules and timing on global-route parasitics, rerouting the moved nets.
+# The top's global route keeps a few dozen overflowing edges, and an incremental route then
+# refuses to start (GRT-0232), so the top routes globally again from scratch after its repair.
+set incremental [expr {$level ne "aps_top"}]
+if {$incremental} {
+    global_route -start_incremental
+}
 repair_design
 if {$level eq "aps_top"} {
     # The top's own logic misses setup by hundreds of ps after the tree, so only the worst fifth of
@@ -41,7 +46,11 @@ if {$level eq "aps_top"} {
 }
 buffer_hold_endpoints route -global_routing
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt {*}$congestion_options
+if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+} else {
+    global_route -congestion_report_file $reports/5_route_congestion_repair.rpt {*}$congestion_options
+}
 estimate_parasitics -global_routing
 report_corner_slack 5_global_route_repair
 puts [format "Repair done at %d s" [expr {[clock seconds] - $start}]]
