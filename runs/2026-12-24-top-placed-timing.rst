@@ -1,0 +1,51 @@
+Top placed timing
+=================
+
+With the 48 um column and the narrower slice, the placed top missed by 524.3 ps (TNS -9,508 ps, 136 endpoints, 0 overflow). The worst path was again the end of scan chain 19 on a spare flop 452 um from its port, and the smoother's averages followed at -253 ps, from the shift select of each uplink group through the update and into the seven threshold compares. Placement runs ``repair_design`` and no timing repair at both levels, and that was kept.
+
+Changes
+-------
+
+Chains now start at the flop nearest their ``scan_in`` port and end at the flop nearest their ``scan_out`` port, never on a spare (``flow/scan/stitch_chains.tcl``). Every top chain now ends within 96 um of its port. On a copy of the placed slice the chain ends moved from 61 to 140 um to 4 to 116 um from their ports, with the same chain lengths.
+
+The smoother computes the update as A - (A >> k) - r + (d << (4 - k)) in 16 bits, which equals the specified A + ((16 d - A) >>> k) for every A and d in range. The rewrite was compared with the specified formula on two million random cases and the edge values, by a scratch script that is not kept in the repository. Each uplink has its own one-hot copy of the shift select for the average and for the depth, the thresholds are copied once for every eight uplinks, and the compares read a copy of the average of their own. Averages are cleared through the update's select in reset, and the level register has no reset of its own and reads 0 from the third cycle of a reset. A few internal nets carry ``(* keep *)``, so that ABC does not turn the adder and the level count into long chains.
+
+Register reads take three cycles with a registered one-hot select beside each configuration copy, so the ring acknowledge comes one ``clk`` cycle later and a ``THRESH`` write reaches the levels within three cycles. The interface document states both.
+
+Results
+-------
+
+Each run places the top at SS with ideal clocks, in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+     - Standard cells at synthesis
+   * - ce80746, before
+     - -524.3
+     - -9,508
+     - 136
+     - 31,928
+   * - 71fc7c0, smoother rewrite and three-cycle reads
+     - -147.0
+     - -31,409
+     - 427
+     - 26,920
+   * - d3944fc, short adder kept
+     - -57.8
+     - -732
+     - 65
+     - 27,463
+   * - 9d3dd15, compares kept as nets
+     - -33.0
+     - -360
+     - 40
+     - 27,272
+
+The last run was repeated with the committed RTL and gave the same figures. It meets the plan's -42 ps, with little margin: netlists that differ only slightly moved the placed slack by 30 to 80 ps. The remaining misses are the smoother's update into the compare copy of uplinks 29 and 6 (-33 and -32 ps), the slices' ``scan_in`` pins fed from west-edge ports about 200 um away with only the repair's buffers (-19 ps), and the ager's ``age_group`` and ``slot_index`` (-3 ps).
+
+The top testbench passed all 13 of its runs on the new RTL, coverage was 99.65% of lines and 97.98% of branches, the mutants passed their bars (datapath 100%, control 95%, the survivor being control mutant 93 as before), the four-state check after reset passed, and Verilator's lint gave no warning in ``rtl/top``. Variants that placed worse were not kept: one average copy for both the update and the compares (-95 ps), threshold copies for every four uplinks (-99 ps), and ``keep`` on the compare or adder internals (-415 and -122 ps, with 3,000 to 4,500 more cells).
