@@ -132,11 +132,26 @@ module aps_register_file (
     );
 
     for (genvar slice = 0; slice < 4; slice++) begin : g_decisions
+        logic decision_q;
+        logic clear_q;
+
+        // The decision comes from a slice up to 300 um away, so it is registered before the count,
+        // and the clear is delayed with it to keep a clear in the decision's cycle winning.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                decision_q <= 1'b0;
+                clear_q <= 1'b0;
+            end else begin
+                decision_q <= decisions[slice];
+                clear_q <= counter_clear[4 + slice];
+            end
+        end
+
         aps_status_counter u_decisions (
             .clk   (clk),
             .rst_n (rst_n),
-            .clear (counter_clear[4 + slice]),
-            .step  (decisions[slice]),
+            .clear (clear_q),
+            .step  (decision_q),
             .count (counter[4 + slice])
         );
     end
