@@ -5,7 +5,7 @@ PLACE_DENSITY ?= 0.60
 SLICE_DIR := $(BUILD)/aps_slice
 FUNC_SDC := sdc/$(LEVEL).func.sdc
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-LATE_SCRIPTS := flow/pnr/corners.tcl flow/pnr/cts.tcl flow/pnr/route.tcl flow/pnr/final.tcl flow/pnr/eco.tcl flow/pnr/abstract.tcl
+LATE_SCRIPTS := flow/pnr/corners.tcl flow/pnr/cts.tcl flow/pnr/route.tcl flow/pnr/final.tcl flow/pnr/eco.tcl flow/pnr/eco_apply.tcl flow/pnr/abstract.tcl
 PNR_SCRIPTS := flow/pnr.mk flow/platform.tcl $(wildcard flow/scan/*.tcl) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/pnr/*.tcl))
 PNR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS)
 PNR_ENV = LEVEL=$(LEVEL) LEVEL_DIR=$(LEVEL_DIR) LIB_CACHE=$(LIB_CACHE) SDC=$(FUNC_SDC) \
@@ -112,9 +112,10 @@ eco: $(LEVEL_DIR)/6_eco.done
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(LEVEL)
 
 $(LEVEL_DIR)/6_eco.inputs: FORCE
-	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/eco.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
+	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
 
-# The ECO rewrites 6_final.odb, so the final stage's database is kept as 6_final_pre_eco.odb only when the
+# The ECO chooses threshold swaps in one session and makes them in a second one. It rewrites
+# 6_final.odb, so the final stage's database is kept as 6_final_pre_eco.odb only when the
 # final stage ran after the last ECO, as its log shows. Sign-off's extraction is read when it was made from exactly that database.
 $(LEVEL_DIR)/6_eco.done: $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_eco.inputs | platform
 	@if [ ! -f $(LEVEL_DIR)/6_final_pre_eco.odb ] || [ ! -f $(LEVEL_DIR)/6_eco.log ] || [ $(LEVEL_DIR)/6_final.log -nt $(LEVEL_DIR)/6_eco.log ]; then \
@@ -123,6 +124,7 @@ $(LEVEL_DIR)/6_eco.done: $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_eco.inputs | pl
 	fi
 	$(call run_stage,6_eco,flow/pnr/eco.tcl,ECO_SPEF_DIR=$$(cmp -s $(ECO_SIGNOFF_DIR)/layout/final.odb $(LEVEL_DIR)/6_final_pre_eco.odb \
 	    && [ -f $(ECO_SIGNOFF_DIR)/parasitics/FF.spef ] && echo $(ECO_SIGNOFF_DIR)/parasitics))
+	$(call run_stage,6_eco_apply,flow/pnr/eco_apply.tcl)
 	$(PYTHON) scripts/slvt_share.py $(LEVEL_DIR)/6_final.def --limit $(SLVT_LIMIT_PCT)
 	touch $@
 

@@ -38,15 +38,16 @@ foreach inst [$block getInsts] {
 # the wiring of thousands of untouched nets in this flow's detailed router (pin not visited, then
 # checkConnectivity break), and a full reroute moved setup and hold by up to 27 ps.
 # The global router's netlist callbacks crash a swap when no route was started (signal 11 in
-# GlobalRouter::addDirtyNet), so an incremental route brackets the repair. Its guides are not used.
+# GlobalRouter::addDirtyNet), and closing the route destroys the wires of every net on a swapped
+# cell, so this session only chooses the swaps. eco_apply.tcl makes them on the database.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-global_route -end_incremental
-report_corner_slack 6_eco_swapped
+report_corner_slack 6_eco_chosen
 
-# Check that every change is a flavour swap of the same outline
+# Write each swap, and stop on any change that is more than a flavour swap of the same outline
+set swap_file [open $level_dir/6_eco_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -63,35 +64,8 @@ foreach inst [$block getInsts] {
     if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
         error "repair changed $name from [$old getName] to [$new getName], which is more than a flavour swap"
     }
-    puts "Swapped $name: [$old getName] -> [$new getName]"
+    puts $swap_file [list $name [$old getName] [$new getName]]
     incr swapped
 }
-puts "Swapped $swapped cells"
-
-# Write the netlist, DEF and database under the final stage's names, the database last
-write_def $level_dir/6_final.def
-set filler_cells {}
-foreach cell [lsearch -all -inline -glob $fill_cells FILLER*] {
-    foreach suffix {R L SL} {
-        lappend filler_cells [regsub {_R$} $cell _$suffix]
-    }
-}
-set physical_cells [concat $tap_cell $filler_cells]
-write_verilog -remove_cells $physical_cells $level_dir/6_final.v
-write_db $level_dir/6_final.odb
-puts [format "ECO database written at %d s" [expr {[clock seconds] - $start}]]
-
-# Extract the patched layout and time each corner on it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/6_final.spef
-read_spef -corner SS $level_dir/6_final.spef
-read_spef -corner FF $level_dir/6_final.spef
-report_corner_slack 6_eco
-
-# Report timing and design rules after the ECO
-report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $reports/6_eco_setup.rpt
-report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $reports/6_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_drv.rpt
-report_design_area
-puts [format "ECO stage done in %d s" [expr {[clock seconds] - $start}]]
+close $swap_file
+puts "Chose $swapped swaps in [format %d [expr {[clock seconds] - $start}]] s"
