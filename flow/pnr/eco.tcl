@@ -5,8 +5,6 @@ source flow/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/6_final_pre_eco.odb
-read_flow_sdc 1
-restore_timing_setup
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set reports $level_dir/reports
@@ -24,6 +22,10 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner SS $level_dir/6_eco_pre.spef
     read_spef -corner FF $level_dir/6_eco_pre.spef
 }
+
+# Read the SDC on the extracted wires, so that its port budgets take the same register as sign-off
+read_flow_sdc 1
+restore_timing_setup
 report_corner_slack 6_eco_before
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_eco_before_setup.rpt
 

@@ -5,8 +5,6 @@ source flow/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/6_final_pre_eco.odb
-read_flow_sdc 1
-restore_timing_setup
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
@@ -52,6 +50,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
 read_spef -corner SS $level_dir/6_final.spef
 read_spef -corner FF $level_dir/6_final.spef
+
+# Read the SDC on the extracted wires, so that its port budgets take the same register as sign-off
+read_flow_sdc 1
+restore_timing_setup
 report_corner_slack 6_eco
 
 # Report timing and design rules after the ECO

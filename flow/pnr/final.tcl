@@ -5,9 +5,6 @@ source flow/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-restore_timing_setup
 set reports $level_dir/reports
 
 # Fill every row with filler cells of each threshold flavour, since the placer fills a gap only with its neighbours' implant.
@@ -47,6 +44,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
 read_spef -corner SS $level_dir/6_final.spef
 read_spef -corner FF $level_dir/6_final.spef
+
+# Read the SDC on the extracted wires, so that its port budgets take the same register as sign-off
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+restore_timing_setup
 report_corner_slack 6_final
 
 # Report timing, design rules, skew and area at the final stage

@@ -5,6 +5,13 @@ source flow/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/4_cts.odb
+
+# Estimate wires before the SDC, whose port budgets take the register nearest the mean clock
+# arrival when they are read. Read without wires, that register was tens of ps off the mean,
+# and hold at the slice's input ports passed here and failed at sign-off.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_flow_sdc 1
 set routing_layers [restore_timing_setup]
 set_dont_use $dont_use_cells

@@ -232,11 +232,26 @@ dict for {port chain_bits} $level_plan {
             set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
             $in_term connect $previous
         }
+        set port_buffered 0
         foreach iterm [$previous getITerms] {
             if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getInst] findITerm Y] ne "NULL"} {
                 set previous [[[$iterm getInst] findITerm Y] getNet]
+                set port_buffered 1
                 break
             }
+        }
+
+        # Give an unbuffered scan_in port a buffer of its own beside the pin, since buffer_ports
+        # skips a port that had no load before stitching
+        if {!$port_buffered} {
+            set pin_box [$in_term getBBox]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$bit"]
+            set buffered [odb::dbNet_create $block "scan_in_buffered_$bit"]
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm Y] connect $buffered
+            $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+            $buffer setPlacementStatus PLACED
+            set previous $buffered
         }
 
         # Join each flop's SI to the one before it
