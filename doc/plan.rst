@@ -126,3 +126,8 @@ The respin changes metal masks only, so its logic must be placed in the base. Sp
 The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, built from a spare NOR2 and INV (two gates per slice) on the existing select net.
 
 The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the status read logic, with its next state ``(flag | report_drop) & ~reset`` from two spare NOR2 and one INV. The read path adds ``status_read & flag`` into bit 3 of the read data through a NAND2 and the existing OR tree's spare input, or an AOI22 where the tree has none, about five gates. Both changes stay far below the 30 spare gates allowed per instance.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The die outlines under Floorplan and the floorplan check that holds them date from the same point.
