@@ -46,6 +46,56 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+report_corner_slack 6_eco_setup
+
+# Flavour of a master one step faster or slower, or empty at the end of the range
+proc flavour_step {master direction} {
+    set order {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $base[lindex $order $index]
+}
+
+# Swap the driver of each slew miss one flavour faster
+sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin_name]] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set faster [flavour_step [get_property [get_lib_cells -of_objects $cell] name] faster]
+        if {$faster ne ""} {
+            replace_cell [get_full_name $cell] $faster
+            puts "Slew at $pin_name: [get_full_name $cell] to $faster"
+        }
+    }
+}
+
+# Swap the launching cell of each hold miss at FF one flavour slower where its setup slack leaves
+# 30 ps. The misses are listed first, because a swap frees the path ends that timing returned.
+set hold_misses {}
+foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set launch [get_property $path_end startpoint]
+    if {[get_cells -quiet -of_objects $launch] ne ""} {
+        lappend hold_misses [list [get_full_name $launch] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+foreach miss $hold_misses {
+    lassign $miss launch_name endpoint_name
+    set launch [get_pins $launch_name]
+    set cell [get_cells -of_objects $launch]
+    set slower [flavour_step [get_property [get_lib_cells -of_objects $cell] name] slower]
+    if {$slower ne "" && [get_property $launch slack_max] > 30} {
+        replace_cell [get_full_name $cell] $slower
+        puts "Hold at $endpoint_name: [get_full_name $cell] to $slower"
+    }
+}
 report_corner_slack 6_eco_chosen
 
 # Write each swap, and stop on any change that is more than a flavour swap of the same outline
