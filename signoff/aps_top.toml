@@ -29,6 +29,34 @@ lef = "build/aps_slice/aps_slice.lef"
 gds = "build/aps_slice/6_final.gds"
 lib = { slow = "build/aps_slice/aps_slice_SS.lib", fast = "build/aps_slice/aps_slice_FF.lib", typical = "build/aps_slice/aps_slice_TT.lib" }
 
+# Register ring: the request and acknowledge of the four-phase handshake, and the core
+# side's reset flag, each cross through a two-flop synchronizer (Interface, Register ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_in_reset"]
+reason = "handshake control bits of the ring node, each into a two-flop synchronizer"
+
+# address, direction and data are held by the ring side while its request is high,
+# and the core side samples them only after the synchronized request has risen
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_data"]
+reason = "held while the request is high and captured after its synchronizer"
+
+# read data is held by the core side while its acknowledge is high, and the ring
+# side takes it only after the synchronized acknowledge has risen
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+reason = "held while the acknowledge is high and taken after its synchronizer"
+
+# both resets are asserted asynchronously and leave reset through a synchronizer in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset ports, each into the two-flop synchronizer of its own domain (Implementation plan, Clocks and resets)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -32,6 +32,21 @@ foreach inst $untouchable {
 }
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
+# Rename every net that shares its name with a cell, which a Verilog netlist cannot hold.
+# The top's tree stage names its trunk and balancing buffers and their nets alike.
+set cell_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $cell_names [$net getName]]} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets named like a cell"
+
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
 set physical_cells [concat $tap_cell $filler_cells]
