@@ -150,3 +150,84 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 79 (placement estimate)
      - -
      - 56,756 cells
+   * - slice at 46% with minimum-width pins (ce80746)
+     - slice
+     - placement
+     - +44.6
+     - 0
+     - -
+     - 0
+     - -
+     - 48.7% placed
+   * - same floorplan, top with the 48 um column (ce80746)
+     - top
+     - placement
+     - -524.3
+     - -9,508
+     - -
+     - 0
+     - -
+     - 37,709 placed cells
+   * - top RTL for placed timing, slice placement views (9d3dd15)
+     - top
+     - placement
+     - -33.0
+     - -360
+     - -
+     - 0
+     - -
+     - 27,272 cells at synthesis
+   * - top clock tree on the earlier placement (3baf199)
+     - top
+     - clock tree
+     - -305.6
+     - -16,153
+     - +15.0
+     - -
+     - -
+     - 6,510 hold buffers
+   * - first top route after the pin fix (ce80746)
+     - top
+     - global route, stopped (GRT-0232)
+     - -444.4
+     - -123,003
+     - -281.3
+     - 67
+     - -
+     - -
+   * - slice rebuilt at 46%, first build (ce80746)
+     - slice
+     - final, flow
+     - -72.9
+     - -577
+     - +3.4
+     - 0
+     - 0
+     - 52% utilization
+   * - slice ECO rerouting every net
+     - slice
+     - final, flow
+     - -16.6
+     - -45
+     - -4.9
+     - -
+     - 0
+     - 56 cells resized
+   * - slice rebuilt from placement with budget and scan fixes, ECO by swaps (e17fa24)
+     - slice
+     - final, sign-off
+     - +5.3
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 36,720 cells, 52.4%, 47 swaps
+   * - top at RTL freeze (ea4ee90)
+     - top
+     - final, sign-off
+     - -46.8
+     - -
+     - -6.1
+     - 0
+     - pass
+     - 38,834 cells, SLVT 1.5%
