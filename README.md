@@ -24,6 +24,8 @@ Figures are from the runs named beside them, at commit e17fa24 or later for the 
 | Utilization of a partition | 52% on the final database | 52.4% | slice sign-off |
 | Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | `make check_floorplan LEVEL=aps_top` |
 | Outline and pin sides | 2:1, wide interfaces south, ring and clock west | slice 67.284 x 156.060 um, top 340.848 x 170.370 um (2.0006:1), held by the floorplan check | `make check_floorplan` |
+| Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top 4.04%, 8.1 um, on the final databases | `make check_spares SPARES_DB=.../6_final.odb` |
+| Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports; the shift simulation passes every chain of both final layouts | `scripts/scan_shift_sim.py` on each 6_final.odb |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.354%; top 5.03% (VSS), 4.93% (VDD), so 5.38% together against 3% | slice and top sign-off |
 | Power on the workload | - | slice 49.1 mW each; top 256.8 mW with its four slices and 21 SRAMs | slice and top sign-off |
 | DRC, LVS | clean | slice: 0 markers, pass; top: pass on the deck's 126 sampled windows, LVS pass (traced) | sign-off |
