@@ -83,7 +83,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - The spare mix names a MUX2 that the kit lacks, and a spare flop on a gated or ring leaf would miss a one-cycle drop pulse.
      - minor
      - No MUX2. Spare flops hang on ungated ``clk`` leaves. The respin has sign-off configurations of its own with the same limits.
-     - spares script on both final layouts: slice 3.43% with every cell within 8.7 um, top 4.04% within 8.1 um, spare flops on ungated ``clk`` leaves and on chains
+     - spares script on both final layouts: slice 3.43% with every cell within 8.7 um, top 4.04% within 8.1 um; the scan shift simulation passes the chains that hold the spare flops
    * - 15
      - No outcome is defined with every uplink disabled, and a decision must still be given.
      - minor
