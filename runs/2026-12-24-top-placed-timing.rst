@@ -49,3 +49,8 @@ Each run places the top at SS with ideal clocks, in a build folder of its own.
 The last run was repeated with the committed RTL and gave the same figures. It meets the plan's -42 ps, with little margin: netlists that differ only slightly moved the placed slack by 30 to 80 ps. The remaining misses are the smoother's update into the compare copy of uplinks 29 and 6 (-33 and -32 ps), the slices' ``scan_in`` pins fed from west-edge ports about 200 um away with only the repair's buffers (-19 ps), and the ager's ``age_group`` and ``slot_index`` (-3 ps).
 
 The top testbench passed all 13 of its runs on the new RTL, coverage was 99.65% of lines and 97.98% of branches, the mutants passed their bars (datapath 100%, control 95%, the survivor being control mutant 93 as before), the four-state check after reset passed, and Verilator's lint gave no warning in ``rtl/top``. Variants that placed worse were not kept: one average copy for both the update and the compares (-95 ps), threshold copies for every four uplinks (-99 ps), and ``keep`` on the compare or adder internals (-415 and -122 ps, with 3,000 to 4,500 more cells).
+
+RTL freeze
+----------
+
+The frozen RTL (ea4ee90, which registers each slice's ``dec_valid`` before the decision counters) was placed the same way in a build folder of its own, with synthesis at six threads as in the top's layout build. It reached -59.3 ps (TNS -915 ps), which misses the plan's -42 ps. Its worst paths leave the ``slices_ready`` register for the ager's ``slot_index`` (-59.3 ps) and the master table's read-hit registers (-50.8 ps), paths that were not among the misses of 9d3dd15. They were not fixed in this run.

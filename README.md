@@ -19,7 +19,7 @@ Figures are from the runs named beside them, at commit e17fa24 or later for the 
 | Row write seen by the next cycle's lookup | yes | yes, forwarding runs pass | slice testbench, `+test=forwarding` and the vectors |
 | Cells per slice (plan 26,000) | ceiling 52,000 | 31,026 standard cells at synthesis (`UPLINKS` = 24), 36,720 placed | slice sign-off |
 | Cells at the top's own level (plan 15,000) | ceiling 30,000 logic cells | 25,309 logic cells (26,933 standard cells) at synthesis of the frozen RTL, 1.7 times the plan; 38,834 placed | top sign-off | runs/2026-12-24-top-placed-timing.rst |
-| Placed timing | WNS >= -42 ps | slice +44.6 ps; top -33.0 ps with the slice's placement views (9d3dd15) | runs/2026-12-24-slice-rebuild.rst; runs/2026-12-24-top-placed-timing.rst |
+| Placed timing | WNS >= -42 ps | slice +44.6 ps; top -59.3 ps at RTL freeze (ea4ee90), -33.0 ps at 9d3dd15, both with the slice's placement views | runs/2026-12-24-slice-rebuild.rst; runs/2026-12-24-top-placed-timing.rst |
 | SLVT share per level | <= 25% | slice 0.6%; top 1.5% | `scripts/slvt_share.py` on each final DEF |
 | Utilization of a partition | 52% on the final database | 52.4% | slice sign-off |
 | Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | `make check_floorplan LEVEL=aps_top` |
@@ -41,7 +41,7 @@ Open items:
 - The top misses setup by 46.8 ps at sign-off, on a slice's scan output to the west-edge `scan_out[13]` port about 300 um away and on report inputs into the report queue, and hold by 6.1 ps on the report queue's SRAM write address. No timing ECO has run on the top. Flat timing across the hierarchy gives -72.5 ps and -6.1 ps.
 - The top's static drop is 5.03% against its 2% share, worst inside the slices' footprint, with the top fed at assumed M8 crossings. The grid over the slices needs more M6 and M7 straps, or the feed assumption needs the chip's real bump map.
 - 49 of the top's pins exceed the 320 ps slew limit at SS (worst 384 ps), and 30 report-data inputs are unread by the synthesized top without an `[[allow]]` entry, for a reason not yet examined.
-- The frozen RTL was placed only against the routed slice's views (-114.5 ps, pessimistic by the slice's own insertion delay). The -33.0 ps within the plan's bound is of the RTL before the decision-counter change.
+- The frozen RTL places at -59.3 ps against the slice's placement views, missing the plan's -42 ps. Its worst paths fan out from the `slices_ready` register to the ager's slot index and the master table's read-hit registers. The RTL one commit earlier (9d3dd15) placed at -33.0 ps, and placement results of nearly equal netlists moved by 30 to 80 ps.
 - The slice's scan enable reaches one clock gate's test enable at 329 ps of slew (limit 320 ps).
 - The ager lowers an entry that a report refreshed a moment earlier (design review case R1). The fix needs a refreshed bit for each of the 8,192 entries and is not built.
 - Two slice mutants survive and cannot be seen at the ports: a table macro's read enable stuck at 1 (it only reads words that no lookup uses) and stage 3's clock-gate enable stuck at 1 (stage 4 samples stage 3 only when its valid bit says so). One top mutant survives in the control draw: the ager's epoch-end compare, which differs only when `AGE_EPOCH` is lowered to one slot before the epoch in progress.
