@@ -231,3 +231,12 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - pass
      - 38,834 cells, SLVT 1.5%
+   * - frozen RTL, slice placement views (ea4ee90)
+     - top
+     - placement
+     - -59.3
+     - -915
+     - -
+     - 0
+     - -
+     - placed in its own build folder
