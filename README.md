@@ -18,7 +18,7 @@ Figures are from the runs named beside them, at commit e17fa24 or later for the 
 | Descriptor to decision | <= 12 cycles | 9 cycles | same run |
 | Row write seen by the next cycle's lookup | yes | yes, forwarding runs pass | slice testbench, `+test=forwarding` and the vectors |
 | Cells per slice (plan 26,000) | ceiling 52,000 | 31,026 standard cells at synthesis (`UPLINKS` = 24), 36,720 placed | slice sign-off |
-| Cells at the top's own level (plan 15,000) | ceiling 30,000 logic cells | 25,309 logic cells (26,933 standard cells) at synthesis of the frozen RTL, 1.7 times the plan; 38,834 placed | top sign-off | runs/2026-12-24-top-placed-timing.rst |
+| Cells at the top's own level (plan 15,000) | ceiling 30,000 logic cells | 25,309 logic cells (26,933 standard cells) at synthesis of the frozen RTL, 1.7 times the plan; 38,834 placed | top sign-off |
 | Placed timing | WNS >= -42 ps | slice +44.6 ps; top -59.3 ps at RTL freeze (ea4ee90), -33.0 ps at 9d3dd15, both with the slice's placement views | runs/2026-12-24-slice-rebuild.rst; runs/2026-12-24-top-placed-timing.rst |
 | SLVT share per level | <= 25% | slice 0.6%; top 1.5% | `scripts/slvt_share.py` on each final DEF |
 | Utilization of a partition | 52% on the final database | 52.4% | slice sign-off |
@@ -32,7 +32,7 @@ Figures are from the runs named beside them, at commit e17fa24 or later for the 
 | Flat timing across the hierarchy | - | setup -72.5 ps at SS, hold -6.1 ps at FF | `make flat_timing`, runs/2026-12-24-top-route.rst |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels | CI |
 
-**Not signed off.** No level ends a whole `signoff run` with SIGNOFF PASS. The slice passes 26 of its 27 checks, and fails `electrical` on one scan-enable pin at 329 ps of slew against 320 ps. The top was routed with no router violation and streamed to GDS, and its first whole sign-off run (in two parts, DRC apart) passes lock, design, bench, coverage, mutants, size, equivalence, RTL and gate-level simulation, crossings, placement, macros, grid, routing, power, DRC, LVS, corners, parasitics, clocks and the SDC checks, and crossings in a run of its own once their entries were added. It misses setup, hold, slew, static drop, one structure item, levels and record (runs/2026-12-24-top-route.rst). `make signoff` has not run from a clean checkout to its end. The open items, each with its figure, are in `signoff/pending` and below.
+**Not signed off.** No level ends a whole `signoff run` with SIGNOFF PASS. The slice passes 26 of its 27 checks, and fails `electrical` on one scan-enable pin at 329 ps of slew against 320 ps. The top was routed with no router violation and streamed to GDS, and its first whole sign-off run (in two parts, DRC apart) passes lock, design, bench, coverage, mutants, size, equivalence, RTL and gate-level simulation, placement, macros, grid, routing, power, DRC, LVS, corners, parasitics, clocks and the SDC checks, and passes crossings in a run of its own once their entries were added. It misses setup, hold, slew, static drop, one structure item, levels and record (runs/2026-12-24-top-route.rst). `make signoff` has not run from a clean checkout to its end. The open items, each with its figure, are in `signoff/pending` and below.
 
 RTL freeze was declared at commit ea4ee90 (Implementation plan, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test.
 
