@@ -57,6 +57,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset ports, each into the two-flop synchronizer of its own domain (Implementation plan, Clocks and resets)"
 
+# report bits that the queue does not keep
+[[allow]]
+what = "unread_input"
+names = ["rpt_data[13]", "rpt_data[14]", "rpt_data[15]", "rpt_data[20]", "rpt_data[21]", "rpt_data[22]", "rpt_data[23]", "rpt_data[24]", "rpt_data[25]", "rpt_data[26]", "rpt_data[27]", "rpt_data[28]", "rpt_data[29]", "rpt_data[30]", "rpt_data[31]", "rpt_data[45]", "rpt_data[46]", "rpt_data[47]", "rpt_data[52]", "rpt_data[53]", "rpt_data[54]", "rpt_data[55]", "rpt_data[56]", "rpt_data[57]", "rpt_data[58]", "rpt_data[59]", "rpt_data[60]", "rpt_data[61]", "rpt_data[62]", "rpt_data[63]"]
+reason = "reserved report bits 15:13 and 31:20 of each slot, which no logic reads (Interface, Reports)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
