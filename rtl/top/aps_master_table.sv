@@ -3,7 +3,7 @@ module aps_master_table (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
-    input  logic         slices_ready,
+    input  logic         slices_ready_next,
 
     input  logic         merge_valid,
     input  logic [7:0]   merge_group,
@@ -77,7 +77,17 @@ module aps_master_table (
 
     assign init_active = !init_count[7];
     assign table_ready = init_count[7];
-    assign run = table_ready && slices_ready;
+
+    // Run is registered here from its next-cycle terms, so that it starts beside the ager
+    // and the issue logic: the table is ready next cycle once the count reaches 127, and
+    // slices_ready_next is the value that the slices-ready register takes at this edge.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            run <= 1'b0;
+        end else begin
+            run <= (init_count[7] || (init_count[6:0] == 7'h7F)) && slices_ready_next;
+        end
+    end
 
     // ager
     aps_ager u_ager (

@@ -54,6 +54,7 @@ module aps_top (
     logic         ring_node_rst_n;
     logic [3:0]   slice_rst_n;
     logic         slices_ready;
+    logic         all_slices_ready;
     logic [3:0]   desc_ready;
     logic [3:0]   dec_valid;
 
@@ -122,11 +123,13 @@ module aps_top (
     assign desc_ready = {s3_desc_ready, s2_desc_ready, s1_desc_ready, s0_desc_ready};
     assign dec_valid = {s3_dec_valid, s2_dec_valid, s1_dec_valid, s0_dec_valid};
 
+    assign all_slices_ready = &desc_ready;
+
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             slices_ready <= 1'b0;
         end else begin
-            slices_ready <= &desc_ready;
+            slices_ready <= all_slices_ready;
         end
     end
 
@@ -151,7 +154,7 @@ module aps_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .slices_ready  (slices_ready),
+        .slices_ready_next (all_slices_ready),
         .merge_valid   (merge_valid),
         .merge_group   (merge_group),
         .merge_uplink  (merge_uplink),
