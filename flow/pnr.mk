@@ -147,21 +147,30 @@ $(LEVEL_DIR)/$(LEVEL).%.sdc: sdc/$(LEVEL).%.sdc
 # slice abstract and one timing view per corner, each corner in a session of its own
 # ABSTRACT_SOURCE names the stage whose database gives the views (3_place: ideal clocks)
 ABSTRACT_SOURCE ?= 3_place
+
+$(LEVEL_DIR)/abstract.inputs: FORCE
+	$(call write_input_hash,$@,flow/pnr/abstract.tcl $(FUNC_SDC) $(LATE_VIEWS),$(ABSTRACT_SOURCE))
+
+$(LEVEL_DIR)/$(LEVEL)_%.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL_DIR)/abstract.inputs
+	$(call run_stage,4_abstract_$*,flow/pnr/abstract.tcl,CORNER=$* VIEW_SDC=$(FUNC_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
 ifeq ($(LEVEL),aps_slice)
 abstract: $(LEVEL_DIR)/aps_slice.lef $(LEVEL_DIR)/aps_slice_SS.lib $(LEVEL_DIR)/aps_slice_FF.lib
 
-$(LEVEL_DIR)/abstract.inputs: FORCE
-	$(call write_input_hash,$@,flow/pnr/abstract.tcl $(FUNC_SDC),$(ABSTRACT_SOURCE))
-
-$(LEVEL_DIR)/aps_slice_%.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL_DIR)/abstract.inputs
-	$(call run_stage,4_abstract_$*,flow/pnr/abstract.tcl,CORNER=$* VIEW_SDC=$(FUNC_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
-
-# cut the obstructions free around the pins, which write_abstract_lef covers
-$(LEVEL_DIR)/aps_slice.lef: $(LEVEL_DIR)/aps_slice_SS.lib flow/pnr/lef_pin_cutouts.py
-	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(LEVEL_DIR)/aps_slice_bloated.lef $@ --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# cut the obstructions free around the pins, which write_abstract_lef covers, then centre
+# the supply pin pieces on the top's M6 crossings (every 3.24 um, VSS from 1.35 um, VDD from 1.734 um)
+$(LEVEL_DIR)/aps_slice.lef: $(LEVEL_DIR)/aps_slice_SS.lib flow/pnr/lef_pin_cutouts.py flow/pnr/lef_supply_segments.py
+	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(LEVEL_DIR)/aps_slice_bloated.lef $(LEVEL_DIR)/aps_slice_cut.lef \
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	$(PYTHON) flow/pnr/lef_supply_segments.py $(LEVEL_DIR)/aps_slice_cut.lef $@ --pitch 3.24 --first VSS=1.35 --first VDD=1.734
 else
 abstract:
 	$(error abstract is made for LEVEL=aps_slice only)
+
+# the top's own abstract, from its final layout, with the obstructions cut around its pins
+$(LEVEL_DIR)/aps_top.lef: $(LEVEL_DIR)/aps_top_SS.lib flow/pnr/lef_pin_cutouts.py
+	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(LEVEL_DIR)/aps_top_bloated.lef $@ \
+	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 $(SLICE_DIR)/aps_slice.lef $(SLICE_DIR)/aps_slice_SS.lib:
 	$(MAKE) abstract LEVEL=aps_slice BUILD=$(BUILD) THREADS=$(THREADS)

@@ -55,13 +55,14 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 
-	@echo "signoff: building the slice to GDS with its timing ECO and views, then the top"
+	@echo "signoff: building the slice to GDS with its timing ECO and views, then the top with its own"
 	$(call signoff_step,slice_final,$(SUB_MAKE) final LEVEL=aps_slice)
 	$(call signoff_step,slice_gds,$(SUB_MAKE) gds LEVEL=aps_slice)
 	$(call signoff_step,slice_eco,$(SUB_MAKE) eco LEVEL=aps_slice)
 	$(call signoff_step,slice_views,$(SUB_MAKE) views LEVEL=aps_slice)
 	$(call signoff_step,top_final,$(SUB_MAKE) final LEVEL=aps_top)
 	$(call signoff_step,top_gds,$(SUB_MAKE) gds LEVEL=aps_top)
+	$(call signoff_step,top_eco,$(SUB_MAKE) eco LEVEL=aps_top)
 
 	@echo "signoff: signing off each level, the slice first"
 	$(call signoff_step,signoff_slice,$(call signoff_verdict,signoff/aps_slice.toml,signoff_slice))

@@ -3,14 +3,14 @@
 
 # Rewrites the [power.sources] table of signoff/aps_slice.toml with one point on every
 # M5 strap of the slice's final DEF at each crossing of the top's M6 straps. The top's
-# M6 pairs repeat every 6.48 um from 1.35 um (VSS) and 1.734 um (VDD) above its die
+# M6 pairs repeat every 3.24 um from 1.35 um (VSS) and 1.734 um (VDD) above its die
 # edge, and the slice stands 3.24 um above that edge.
 
 import argparse
 import re
 import sys
 
-M6_PITCH = 6.48
+M6_PITCH = 3.24
 M6_FIRST = {"VSS": 1.35, "VDD": 1.734}
 SLICE_Y = 3.24
 

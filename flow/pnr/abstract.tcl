@@ -8,6 +8,9 @@ set corner $::env(CORNER)
 foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
 }
+if {$level eq "aps_top"} {
+    read_liberty [file dirname $::env(SLICE_LIB)]/aps_slice_$corner.lib
+}
 set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
 read_db $level_dir/$source_stage.odb
 

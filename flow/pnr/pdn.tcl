@@ -23,7 +23,8 @@ if {$level eq "aps_slice"} {
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.576
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 1.08
+    # M6 pairs every 3.24 um carry the report queue's and the table's SRAM current across to the M7 straps
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 3.24 -offset 1.08
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.16
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -33,8 +34,11 @@ if {$level eq "aps_slice"} {
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
     # join the SRAMs' M4 strips to M5, and each slice's M5 straps to every M6 strap above them
+    # double the M5 straps over each SRAM, whose 8.6 mW enters at the middle of its M4 strips
     define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
     add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
     define_pdn_grid -name slice -macro -cells aps_slice -voltage_domains CORE -halo {0 0 0 0}
     add_pdn_connect -grid slice -layers {M5 M6}
 }

@@ -39,7 +39,10 @@ set incremental [expr {$level ne "aps_top"}]
 if {$incremental} {
     global_route -start_incremental
 }
-repair_design
+
+# Keep a tenth of the slew and load limits in hand, because the detailed routes of long
+# nets come out longer than the global ones (a scan-enable branch at 80 um missed by 9 ps).
+repair_design -slew_margin 10 -cap_margin 10
 if {$level eq "aps_top"} {
     # The top's own logic misses setup by hundreds of ps after the tree, so only the worst fifth of
     # the endpoints is repaired here, and hold repair stops at a twentieth of the cells (RSZ-0060).
