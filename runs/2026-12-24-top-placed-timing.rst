@@ -54,3 +54,18 @@ RTL freeze
 ----------
 
 The frozen RTL (ea4ee90, which registers each slice's ``dec_valid`` before the decision counters) was placed the same way in a build folder of its own, with synthesis at six threads as in the top's layout build. It reached -59.3 ps (TNS -915 ps), which misses the plan's -42 ps. Its worst paths leave the ``slices_ready`` register for the ager's ``slot_index`` (-59.3 ps) and the master table's read-hit registers (-50.8 ps), paths that were not among the misses of 9d3dd15. They were not fixed in this run.
+
+Registered run
+--------------
+
+The master table's ``run`` is now a register of its own (9d58b5a), loaded one edge earlier with the same value, so the ager and the issue logic no longer start from the ``slices_ready`` register. The top testbench passed its 13 runs, coverage passed, and the mutants passed their bars. One new survivor (11) flips a bit of the ``init_count == 127`` term that loads ``run`` one edge early. The term only matters when every slice is ready while the table is still initialising, and that cannot happen, because the core reset holds the slices in reset and they raise ``desc_ready`` after the table is ready. So the survivor is unobservable at the ports.
+
+The same placement run as above (slice placement views, in a build folder of its own, 3 threads) gave:
+
+.. code-block:: text
+
+   Placed WNS and TNS at SS:
+   worst slack max -52.72
+   tns max -1817.49
+
+The ``slices_ready`` paths are gone. The worst paths are now the queue-level compares of uplinks 27, 13 and 29 into the ``lvl_level`` port registers (-52.7 to -43.6 ps). Each is a 16-bit compare as a chain of seven MAJ cells, the level count, and about 80 ps of buffers to the ``lvl_level`` register, which placement puts between the west column and the four slices that read it. These paths were among the misses of 9d3dd15 at -33 ps. The figure still misses the plan's -42 ps. With the slice's final views, in the whole run from a clean checkout at 12 threads, the top placed at -56.4 ps and reached -25.6 ps after the clock tree and the repair at global route.

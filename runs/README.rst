@@ -240,3 +240,12 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - -
      - placed in its own build folder
+   * - registered ``run`` in the master table, slice placement views (9d58b5a)
+     - top
+     - placement
+     - -52.7
+     - -1,817
+     - -
+     - 0
+     - -
+     - placed in its own build folder
