@@ -136,9 +136,10 @@ outline_width, outline_height = OUTLINES[level]
 check(abs(die_x1 - die_x0 - outline_width) < 1e-3 and abs(die_y1 - die_y0 - outline_height) < 1e-3, "outline",
       f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, planned {outline_width:.3f} x {outline_height:.3f} um")
 
-# Utilization: standard cells, taps and macros over the core
+# Utilization: standard cells, taps and macros over the core, without the fill and decap cells of the final stage
 core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in instances)
+placed_logic = [inst for inst in instances if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName())]
+cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in placed_logic)
 utilization = cell_area / core_area
 print(f"  utilization {100 * utilization:.1f}% ({cell_area:.0f} of {core_area:.0f} um2)")
 if level == "aps_slice":
