@@ -108,7 +108,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - IR drop shared as 1% and 2% misses the drop along the slice's M5 straps between the top's M6 crossings.
      - serious
      - The slice is analysed with feed points at the planned M6 crossings. At least three VDD and three VSS M5 straps cross every SRAM pin row, and the top puts an M6 pair over each slice's SRAM row.
-     - static drop of both levels: the slice 0.354% fed at the planned crossings, the top 5.03%, which misses its 2% share (run record of the top route)
+     - static drop of both levels in the whole run from a clean checkout: the slice 0.318% fed at the planned crossings, the top 1.369% on VDD and 1.303% on VSS with the slice's current entering at the crossings, 1.69% together (run record of the whole run)
    * - 20
      - The macro row's width leaves no room for halos.
      - minor
@@ -118,7 +118,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - A top balanced on the slices' timing views clocks the slice flops 25 ps early, because the views count the clock port's driving cell.
      - minor
      - Each slice view is written in a one-corner session from an SDC without a driving cell on the clock, and flat timing is run across the hierarchy.
-     - slice views written one corner per session from an SDC without a clock driver (``flow/pnr/abstract.tcl``); flat timing across the hierarchy gives hold -6.1 ps at FF against the top's own -6.1 ps (run record of the top route)
+     - slice views written one corner per session from an SDC without a clock driver (``flow/pnr/abstract.tcl``); flat timing across the hierarchy gives hold +5.3 ps at FF against the top's own +2.6 ps (run record of the whole run)
    * - R1
      - The ager lowers an entry that a report refreshed a moment earlier. With an epoch of 4,096 cycles and a live path reported with quality 1 every 2,048 cycles, the path reads 0 half of the time, and with ``WQ[0]`` = 0 it then gets no traffic although it is never stale.
      - medium

@@ -107,7 +107,9 @@ The core area is the synthesized standard-cell and macro area divided by the flo
 Power grid
 ----------
 
-The slice has M1 and M2 rails and M5 straps, and its supply pins are the M5 straps. At least three VDD and three VSS M5 straps cross every SRAM's pin row, and the SRAMs' M4 supply pins are joined to them. The top adds M6 and M7 straps over the whole die, joined to the slices' M5 straps at every crossing, with an M6 pair over each slice's SRAM row, and its supply pins are its M7 straps. The 3% limit on static drop per rail is shared as 1.0% in the slice and 2.0% at the top, because the two drops add. The slice is analysed with its feed points at the crossings of the top's M6 straps with its M5 straps, not along the whole length of its pins, and each SRAM counts 2 mW on top of its Liberty power.
+The slice has M1 and M2 rails and M5 straps, and its supply pins are the M5 straps. At least three VDD and three VSS M5 straps cross every SRAM's pin row, and the SRAMs' M4 supply pins are joined to them. The top adds M6 and M7 straps over the whole die, joined to the slices' M5 straps at every crossing, with an M6 pair over each slice's SRAM row, and its supply pins are its M7 straps. The 3% limit on static drop per rail is shared as 1.0% in the slice and 2.0% at the top, because the two drops add. The slice is analysed with its feed points at the crossings of the top's M6 straps with its M5 straps, not along the whole length of its pins, and each SRAM counts 2 mW on top of its Liberty power. The top's M6 pairs repeat every 3.24 um (VSS from 1.35 um, VDD from 1.734 um above the die edge), and its M7 pairs every 10.8 um. Each SRAM of the top draws about 8.6 mW into the middle of its M4 strips, so the top doubles the M5 straps over its SRAMs to a 1.08 um pitch. At 6.48 um of M6 pitch and 2.16 um of M5 pitch over the SRAMs the report queue's SRAM alone dropped 2.1%.
+
+The top's drop analysis joins each slice's whole current to the middle of each of its supply pin shapes. The slice's abstract therefore lists each M5 strap as pieces that meet half-way between the top's M6 crossings, so that the slice's current enters the top's grid at the crossings, where the slice's own analysis is fed. The two figures then add up to the drop from the chip's grid to a slice's cells. With full-height pin shapes the top read 4.9%, all of it on the M5 strap between the middle of the slice and the nearest crossing, which the slice's own analysis already covers.
 
 Budgets
 -------

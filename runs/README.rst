@@ -249,3 +249,21 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - -
      - placed in its own build folder
+   * - whole run from a clean checkout, ``make signoff`` (a0a272d)
+     - slice
+     - final, sign-off PASS
+     - +5.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 36,725 cells, 52.4%, 51 swaps
+   * - whole run from a clean checkout, ``make signoff`` (a0a272d)
+     - top
+     - final, sign-off OPEN
+     - -39.7
+     - -
+     - +2.6
+     - 0
+     - 0
+     - 38,293 cells, SLVT 1.6%, drop 1.37%

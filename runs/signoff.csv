@@ -12,3 +12,19 @@ aps_slice,setup_slack_ns,0.005332
 aps_slice,synth_cells,31026
 aps_slice,timed_endpoints,11294
 aps_slice,wire_length_um,193890
+aps_top,bench_cycles,5543
+aps_top,bench_decisions_per_cycle,4
+aps_top,bench_latency_cycles,9
+aps_top,cell_area_um2,5435.64
+aps_top,core_area_um2,57886.2
+aps_top,die_area_um2,58070.3
+aps_top,excepted_endpoints,4668
+aps_top,exceptions,14
+aps_top,hold_slack_ns,0.002607
+aps_top,max_delays_ns,10.833
+aps_top,period_ns,0.833
+aps_top,power_mw,256.774
+aps_top,setup_slack_ns,-0.039694
+aps_top,synth_cells,26530
+aps_top,timed_endpoints,23094
+aps_top,wire_length_um,286740
