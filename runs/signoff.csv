@@ -1,17 +1,17 @@
 name,figure,value
 aps_slice,bench_cycles,6181
-aps_slice,cell_area_um2,4301.1
+aps_slice,cell_area_um2,4301.89
 aps_slice,core_area_um2,10464
 aps_slice,die_area_um2,10500.3
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,2
-aps_slice,hold_slack_ns,0.00338
+aps_slice,hold_slack_ns,0.004654
 aps_slice,period_ns,0.833
-aps_slice,power_mw,49.1127
-aps_slice,setup_slack_ns,0.005332
+aps_slice,power_mw,49.1171
+aps_slice,setup_slack_ns,0.005225
 aps_slice,synth_cells,31026
 aps_slice,timed_endpoints,11294
-aps_slice,wire_length_um,193890
+aps_slice,wire_length_um,193968
 aps_top,bench_cycles,5543
 aps_top,bench_decisions_per_cycle,4
 aps_top,bench_latency_cycles,9
