@@ -23,8 +23,8 @@ Results
      - SIGNOFF PASS, 27 checks
      - SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical on the pending list
    * - Setup at SS, func (ps)
-     - +5.2
-     - -39.7 (4 scan outputs of slice 3)
+     - +5.2, TNS 0
+     - -39.7, TNS -130.9 (4 scan outputs of slice 3)
    * - Setup at SS, shift (ps)
      - +5,549
      - +5,383

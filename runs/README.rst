@@ -262,7 +262,7 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - top
      - final, sign-off OPEN
      - -39.7
-     - -
+     - -130.9
      - +2.6
      - 0
      - 0
