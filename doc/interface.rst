@@ -230,12 +230,12 @@ The ager lowers every quality of a row by one step toward zero, writes the row a
 
 Merges and aging share one read-modify-write pipeline and are applied in the order in which they start. An operation that starts while an earlier one on the same row is still in the pipeline sees that one's result. The master table and every slice table therefore equal the result of applying all operations in start order.
 
-Note that aging lowers a quality even when a report refreshed it one cycle earlier (see the design review table). A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within three. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
+Note that aging lowers a quality even when a report refreshed it one cycle earlier (see the design review table). A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within four. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
 
 Queue levels
 ------------
 
-For each uplink *i* the smoother keeps a 16-bit average *A*\ :sub:`i` in 12.4 fixed point. In each cycle in which ``tm_depth_valid`` is 1 at the port, *A*\ :sub:`i` becomes *A*\ :sub:`i` + ((16 x *d*\ :sub:`i` - *A*\ :sub:`i`) >>> *k*), computed in signed 17-bit arithmetic with an arithmetic shift, where *d*\ :sub:`i` is the depth and *k* = min(4, ``SMOOTH_K``). The result always lies between 0 and 65,520. The level *l*\ :sub:`i` is the number of thresholds ``THRESH[j]`` (j = 0 to 6) with (*A*\ :sub:`i` >> 4) >= ``THRESH[j]``. The levels are broadcast to every slice three cycles after the depths are sampled. Averages are 0 after reset. Note that from below, with *k* > 0, the average settles up to (2^k - 1)/16 under 16 x *d*, so a constant depth equal to a threshold can stay one level short of it. From above it reaches 16 x *d* exactly.
+For each uplink *i* the smoother keeps a 16-bit average *A*\ :sub:`i` in 12.4 fixed point. In each cycle in which ``tm_depth_valid`` is 1 at the port, *A*\ :sub:`i` becomes *A*\ :sub:`i` + ((16 x *d*\ :sub:`i` - *A*\ :sub:`i`) >>> *k*), computed in signed 17-bit arithmetic with an arithmetic shift, where *d*\ :sub:`i` is the depth and *k* = min(4, ``SMOOTH_K``). The result always lies between 0 and 65,520. The level *l*\ :sub:`i` is the number of thresholds ``THRESH[j]`` (j = 0 to 6) with (*A*\ :sub:`i` >> 4) >= ``THRESH[j]``. The levels are broadcast to every slice four cycles after the depths are sampled. Averages are 0 after reset. Note that from below, with *k* > 0, the average settles up to (2^k - 1)/16 under 16 x *d*, so a constant depth equal to a threshold can stay one level short of it. From above it reaches 16 x *d* exactly.
 
 Register ring
 -------------

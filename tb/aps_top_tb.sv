@@ -533,8 +533,8 @@ module aps_top_tb;
                 wq_lo = (int'(wq_m[s][q]) < wq_lo) ? int'(wq_m[s][q]) : wq_lo;
                 wq_hi = (int'(wq_m[s][q]) > wq_hi) ? int'(wq_m[s][q]) : wq_hi;
             end
-            // The lookup weighs the levels at the slice port in cycle t + 2, which come from the depths sampled in cycle t - 1.
-            lvl_lo = int'(level_hist[(t - 1) % 64][i]);
+            // The lookup weighs the levels at the slice port in cycle t + 2, which come from the depths sampled in cycle t - 2.
+            lvl_lo = int'(level_hist[(t - 2) % 64][i]);
             lvl_hi = lvl_lo;
             wl_lo = 64;
             wl_hi = 0;

@@ -73,6 +73,7 @@ module aps_queue_level (
         logic        remainder;
         logic [15:0] next_average;
         logic [83:0] threshold_copy;
+        logic [6:0]  above_flags;
         logic [2:0]  level;
         logic        first_sum;
         logic        first_carry;
@@ -158,18 +159,24 @@ module aps_queue_level (
             );
         end
 
+        // Register the compare flags, so that the compares and the count with its wire to the
+        // broadcast register take a cycle each. In one cycle they placed 53 ps short at SS.
+        always_ff @(posedge clk) begin
+            above_flags <= above;
+        end
+
         // count the seven flags with a full-adder tree
-        assign first_sum = above[0] ^ above[1] ^ above[2];
-        assign first_carry = (above[0] & above[1]) | (above[0] & above[2]) | (above[1] & above[2]);
-        assign second_sum = above[3] ^ above[4] ^ above[5];
-        assign second_carry = (above[3] & above[4]) | (above[3] & above[5]) | (above[4] & above[5]);
-        assign level[0] = first_sum ^ second_sum ^ above[6];
-        assign third_carry = (first_sum & second_sum) | (first_sum & above[6]) | (second_sum & above[6]);
+        assign first_sum = above_flags[0] ^ above_flags[1] ^ above_flags[2];
+        assign first_carry = (above_flags[0] & above_flags[1]) | (above_flags[0] & above_flags[2]) | (above_flags[1] & above_flags[2]);
+        assign second_sum = above_flags[3] ^ above_flags[4] ^ above_flags[5];
+        assign second_carry = (above_flags[3] & above_flags[4]) | (above_flags[3] & above_flags[5]) | (above_flags[4] & above_flags[5]);
+        assign level[0] = first_sum ^ second_sum ^ above_flags[6];
+        assign third_carry = (first_sum & second_sum) | (first_sum & above_flags[6]) | (second_sum & above_flags[6]);
         assign level[1] = first_carry ^ second_carry ^ third_carry;
         assign level[2] = (first_carry & second_carry) | (first_carry & third_carry) | (second_carry & third_carry);
 
-        // The level has no reset of its own. It is 0 from the third cycle of a reset on,
-        // when the average is 0 and the threshold copies hold their reset values.
+        // The flags and the level have no reset of their own. The level is 0 from the fourth
+        // cycle of a reset on, when the average is 0 and the threshold copies hold their reset values.
         always_ff @(posedge clk) begin
             lvl_level[3 * uplink +: 3] <= level;
         end
