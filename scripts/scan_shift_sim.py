@@ -41,7 +41,8 @@ def read_chains(path):
             if len(fields) >= 7 and fields[0] == "chain":
                 own[int(fields[1])] = (int(fields[5]), int(fields[6]))
             elif len(fields) >= 7 and fields[0] == "slice":
-                through[int(fields[1])] = (fields[5], int(fields[6]))
+                # any further names are the top's pipeline flops on the chain, each an inverting SDFH
+                through[int(fields[1])] = (fields[5], int(fields[6]), len(fields) - 7)
     return own, through
 
 
@@ -111,8 +112,9 @@ def main():
     slice_own = {}
     if through:
         slice_own, _ = read_chains(args.slice_chains)
-        for bit, (instance, chain) in through.items():
-            chains[bit] = slice_own[chain]
+        for bit, (instance, chain, pipeline) in through.items():
+            length, inversions = slice_own[chain]
+            chains[bit] = (length + pipeline, inversions + pipeline)
     if not chains:
         raise SystemExit("scan_shift_sim: FAIL, no chains in " + args.chains)
     log(f"{len(chains)} chains, lengths {min(length for length, _ in chains.values())} to {max(length for length, _ in chains.values())}")

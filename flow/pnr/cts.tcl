@@ -382,6 +382,64 @@ if {$level eq "aps_top"} {
     }
 }
 
+# Pad the port registers that the tree clocks early. Port budgets count from the mean clock
+# arrival at these registers, and sign-off holds each within 5% of the period (41.65 ps) of that
+# mean at every corner. In the whole run the queue depths' registers, behind the copies of their
+# clock gate, came 45 ps early at SS. A delay buffer goes ahead of each early register's clock
+# pin, shared by the early registers of one leaf net, until every one is within 15 ps.
+if {$level eq "aps_top"} {
+    set skip_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $skip_ports [get_full_name $port]] < 0} {
+            lappend data_inputs $port
+        }
+    }
+    set cells [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set port_clock_pins [dict create]
+    foreach cell $cells {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin eq "" || ![string match SDF* [get_property $cell ref_name]]} {
+            continue
+        }
+        if {[lsearch [get_full_name [get_property $pin clocks]] clk] < 0} {
+            continue
+        }
+        dict set port_clock_pins [get_full_name $pin] $pin
+    }
+    set port_pins [dict values $port_clock_pins]
+    puts "Port registers on clk: [llength $port_pins]"
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin $port_pins {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "  round %d: port registers from %.1f to %.1f ps, mean %.1f ps at SS" $round \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+        set early [dict create]
+        foreach pin $port_pins arrival $arrivals {
+            if {$arrival < $mean - 15} {
+                dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        if {[dict size $early] == 0} {
+            break
+        }
+        set index 0
+        dict for {net pins} $early {
+            lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+            set name clock_port_balance_${round}_$index
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name $name
+            incr index
+        }
+        puts "  round $round: $index buffers ahead of [llength [concat {*}[dict values $early]]] early port registers"
+    }
+}
+
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement

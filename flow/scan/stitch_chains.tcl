@@ -169,7 +169,7 @@ dict for {first second} $second_stage_of {
 set band [expr {round(2.16 * $dbu)}]
 set report [open $level_dir/reports/scan_chains.txt w]
 puts $report "# chain bit scan_in scan_out clock length inversions"
-puts $report "# slice bit scan_in scan_out clock instance chain"
+puts $report "# slice bit scan_in scan_out clock instance chain pipeline_flops..."
 set stitched 0
 
 dict for {port chain_bits} $level_plan {
@@ -311,7 +311,91 @@ dict for {port chain_bits} $level_plan {
     }
 }
 
-# Check that the slices' chains reach the top's ports
+# Put a pipeline flop at both ends of each slice chain, beside its two ports in the top's
+# column. The wire between a port and a slice in the far east then has a cycle of its own in
+# both modes: within the port budget of the functional mode it crossed up to 300 um and missed
+# setup at SS. Each pipeline flop is a scan flop with D and SI on the same net and SE on scan_en,
+# so that it passes the chain's data on in every mode, and like every SDFH it inverts.
+if {$level eq "aps_top"} {
+    set pipe_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+    set clock_net [[$block findBTerm clk] getNet]
+    set enable_net [[$block findBTerm scan_en] getNet]
+    if {$pipe_master eq "NULL" || $clock_net eq "NULL" || $enable_net eq "NULL"} {
+        error "stitch_chains: no SDFHx1_ASAP7_75t_L, clk net or scan_en net for the slice chains' pipeline flops"
+    }
+
+    # Create a pipeline flop at a port's pin, reading net input and driving net output
+    proc add_pipeline_flop {name master port input output clock_net enable_net} {
+        set block [ord::get_db_block]
+        set flop [odb::dbInst_create $block $master $name]
+        foreach pin_name {D SI} {
+            [$flop findITerm $pin_name] connect $input
+        }
+        [$flop findITerm SE] connect $enable_net
+        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm QN] connect $output
+        lassign [port_location $port] x y
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        return $flop
+    }
+
+    set pipeline_of [dict create]
+    foreach slice_inst [$block getInsts] {
+        if {[[$slice_inst getMaster] getName] ne "aps_slice"} {
+            continue
+        }
+        regexp {(\d+)$} [$slice_inst getName] -> slice
+        for {set chain 0} {$chain < 4} {incr chain} {
+            set bit [expr {4 * $slice + $chain}]
+
+            # Cut each chain next to its port, behind the port's buffer, so that the repeaters
+            # that placement gave the long net stay on the flop's side towards the slice.
+            # scan_in port and its buffer, then the head flop, then the net to the slice
+            set in_term [$block findBTerm "scan_in\[$bit\]"]
+            set slice_net [$in_term getNet]
+            set port_side NULL
+            foreach iterm [$slice_net getITerms] {
+                if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getInst] findITerm Y] ne "NULL"} {
+                    set port_side [[$iterm getInst] findITerm Y]
+                    break
+                }
+            }
+            set head_net [odb::dbNet_create $block "scan_pipeline_in_$bit"]
+            if {$port_side ne "NULL"} {
+                set slice_net [$port_side getNet]
+                $port_side disconnect
+                $port_side connect $head_net
+            } else {
+                $in_term disconnect
+                $in_term connect $head_net
+            }
+            set head [add_pipeline_flop "scan_pipeline_in_flop_$bit" $pipe_master $in_term \
+                $head_net $slice_net $clock_net $enable_net]
+
+            # the net from the slice, then the tail flop, then the scan_out port's buffer and port
+            set out_term [$block findBTerm "scan_out\[$bit\]"]
+            set port_net [$out_term getNet]
+            set driver [net_driver $port_net]
+            set tail_net [odb::dbNet_create $block "scan_pipeline_out_$bit"]
+            if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                set port_side [[$driver getInst] findITerm A]
+                set slice_net [$port_side getNet]
+                $port_side disconnect
+                $port_side connect $tail_net
+            } else {
+                set slice_net $port_net
+                $out_term disconnect
+                $out_term connect $tail_net
+            }
+            set tail [add_pipeline_flop "scan_pipeline_out_flop_$bit" $pipe_master $out_term \
+                $slice_net $tail_net $clock_net $enable_net]
+            dict set pipeline_of $bit [list $head $tail]
+        }
+    }
+}
+
+# Check that the slices' chains reach the top's ports through their two pipeline flops
 if {$level eq "aps_top"} {
     foreach slice_inst [$block getInsts] {
         if {[[$slice_inst getMaster] getName] ne "aps_slice"} {
@@ -320,18 +404,28 @@ if {$level eq "aps_top"} {
         regexp {(\d+)$} [$slice_inst getName] -> slice
         for {set chain 0} {$chain < 4} {incr chain} {
             set bit [expr {4 * $slice + $chain}]
-            set loads [loads_behind_buffers [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+            lassign [dict get $pipeline_of $bit] head tail
+            set loads [lsort [loads_behind_buffers [[$block findBTerm "scan_in\[$bit\]"] getNet]]]
+            if {$loads ne [lsort [list [$head findITerm D] [$head findITerm SI]]]} {
+                error "stitch_chains: scan_in\[$bit\] does not reach [$head getName] alone"
+            }
+            set loads [loads_behind_buffers [[$head findITerm QN] getNet]]
             set target [$slice_inst findITerm "scan_in\[$chain\]"]
             if {[llength $loads] != 1 || [lindex $loads 0] ne $target} {
-                error "stitch_chains: scan_in\[$bit\] does not reach [$slice_inst getName]/scan_in\[$chain\] alone"
+                error "stitch_chains: [$head getName] does not reach [$slice_inst getName]/scan_in\[$chain\] alone"
             }
             set driver [driver_ahead_of_buffers [[$block findBTerm "scan_out\[$bit\]"] getNet]]
-            if {$driver ne [$slice_inst findITerm "scan_out\[$chain\]"]} {
-                error "stitch_chains: scan_out\[$bit\] is not driven by [$slice_inst getName]/scan_out\[$chain\]"
+            if {$driver ne [$tail findITerm QN]} {
+                error "stitch_chains: scan_out\[$bit\] is not driven by [$tail getName]"
             }
-            puts $report "slice $bit scan_in\[$bit\] scan_out\[$bit\] clk [$slice_inst getName] $chain"
+            set driver [driver_ahead_of_buffers [[$tail findITerm D] getNet]]
+            if {$driver ne [$slice_inst findITerm "scan_out\[$chain\]"] || [[$tail findITerm SI] getNet] ne [[$tail findITerm D] getNet]} {
+                error "stitch_chains: [$tail getName] is not fed by [$slice_inst getName]/scan_out\[$chain\]"
+            }
+            puts $report "slice $bit scan_in\[$bit\] scan_out\[$bit\] clk [$slice_inst getName] $chain [$head getName] [$tail getName]"
         }
     }
+    puts "stitch_chains: [expr {2 * [dict size $pipeline_of]}] pipeline flops on the slices' [dict size $pipeline_of] chains"
 }
 close $report
 puts "stitch_chains: $stitched flops on [llength [concat {*}[dict values $level_plan]]] chains of $level"
