@@ -62,7 +62,7 @@ All wide interfaces are on the south edge. The ring, the clocks, the resets and 
      - in, out
      - 21, 21
      - see below
-     - Scan chains. Bits 4k to 4k+3 belong to slice k, bits 16 to 19 are the top's core chains and bit 20 is the ring chain
+     - Scan chains. Bits 4k to 4k+3 belong to slice k, bits 16 to 19 are the top's core chains and bit 20 is the ring chain. Each slice chain passes one ``clk`` register of the top between ``scan_in`` and the slice and one between the slice and ``scan_out``, in every mode, so it is two flops longer at the top's ports than in the slice
    * - ``rpt_valid``
      - in
      - 2

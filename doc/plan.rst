@@ -89,7 +89,7 @@ Each reset passes a two-flop synchronizer in its own domain. The flops of the ki
 Test
 ----
 
-Every flop is a scan flop. Chains stay inside one clock domain. Each slice has four chains, and the top has four core chains and one ring chain, 21 in all at the top's ports. Each slice chain passes a pipeline flop in the top's column at each end, beside its ``scan_in`` and ``scan_out`` ports: a scan flop whose D and SI share one net, so that it passes the chain's data on in every mode. The wire of up to 300 um between a west-edge port and a slice then has a cycle of its own; within the port budget of the ``func`` mode it missed setup at SS. A slice chain at the top is so two flops longer than in the slice, and inverted twice more. Clock gates are the kit's ``ICGx2`` behind a wrapper, with ``scan_en`` as their test enable. ``test_mode`` bypasses both reset synchronizers.
+Every flop is a scan flop. Chains stay inside one clock domain. Each slice has four chains, and the top has four core chains and one ring chain, 21 in all at the top's ports. Each slice chain passes a pipeline register of the top's RTL at each end (``scan_pipeline_in`` and ``scan_pipeline_out``), which the flow puts beside the chain's ``scan_in`` and ``scan_out`` ports in the top's column and keeps off the top's own chains: a scan flop whose D and SI share one net, so that it passes the chain's data on in every mode. The wire of up to 300 um between a west-edge port and a slice then has a cycle of its own; within the port budget of the ``func`` mode it missed setup at SS. A slice chain at the top is so two flops longer than in the slice. The registers are in the RTL, because sign-off's equivalence checks compare every input of a hardened block with the RTL in ``func`` mode. Clock gates are the kit's ``ICGx2`` behind a wrapper, with ``scan_en`` as their test enable. ``test_mode`` bypasses both reset synchronizers.
 
 Floorplan
 ---------

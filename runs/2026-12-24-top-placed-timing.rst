@@ -69,3 +69,46 @@ The same placement run as above (slice placement views, in a build folder of its
    tns max -1817.49
 
 The ``slices_ready`` paths are gone. The worst paths are now the queue-level compares of uplinks 27, 13 and 29 into the ``lvl_level`` port registers (-52.7 to -43.6 ps). Each is a 16-bit compare as a chain of seven MAJ cells, the level count, and about 80 ps of buffers to the ``lvl_level`` register, which placement puts between the west column and the four slices that read it. These paths were among the misses of 9d3dd15 at -33 ps. The figure still misses the plan's -42 ps. With the slice's final views, in the whole run from a clean checkout at 12 threads, the top placed at -56.4 ps and reached -25.6 ps after the clock tree and the repair at global route.
+
+Registered compare flags
+------------------------
+
+The seven threshold compares, the level count and the wire to the ``lvl_level`` registers no longer share one cycle: the compare flags of each uplink are registered (407b78e), and the levels reach the slices one cycle later, four cycles after the depths are sampled. The top testbench passed its 13 runs with the level history moved by that cycle, and its ``levels`` run failed with 15 errors when the history was left as it was, so the latency is seen by the bench. Coverage (99.66% of lines, 98.02% of branches) and the mutants (29 of 30, control 19 of 20, the same two survivors 11 and 93) passed, and the four-state check after reset passed.
+
+The RTL was placed twice with the flow of f8e9337, whose pipeline flops at the ends of the slice chains the flow created itself (see the record of the top's rebuild). Sign-off's equivalence checks then found the slices' ``scan_in`` pins registered where the RTL feeds them from the ports, so the two pipeline registers of each slice chain moved into the top's RTL (``scan_pipeline_in`` and ``scan_pipeline_out``), and placement holds them beside their ports while it runs. That RTL was placed twice again. Each run places at SS with ideal clocks, in a build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and flow
+     - Slice views
+     - Threads
+     - WNS (ps)
+     - TNS (ps)
+   * - compare flags registered, flops created by the flow (f8e9337)
+     - placement views, as the runs above
+     - 3
+     - -38.6
+     - -154.0
+   * - same
+     - final views of the whole run's slice
+     - 12
+     - -45.7
+     - -197.3
+   * - pipeline registers in the RTL, held beside their ports
+     - placement views
+     - 3
+     - +15.9
+     - 0
+   * - same
+     - final views of the whole run's slice, the top's layout build
+     - 12
+     - +16.6
+     - 0
+
+.. code-block:: text
+
+   build/topfix/aps_top/3_place.log:   worst slack max 15.86   tns max 0.00
+   build/aps_top/3_place.log:          worst slack max 16.60   tns max 0.00
+
+In the f8e9337 runs the ``lvl_level`` paths were gone, and the worst paths were the smoother's update loop of uplink 3, from ``average[2]`` through the shift select, the carry-save row and the 16-bit adder into the average and its compare copy: ``average[2]`` drove 14 fF from an SDFHx1 at 184 ps slew, and ABC left the adder's upper bits as a ripple of five MAJ cells. Synthesis of the RTL with the pipeline registers mapped the top differently (16,494 RVT and 10,161 LVT cells, against 18,085 and 8,163), and both of its placements meet timing: the worst paths are the update loop of uplink 5 (+16.6 ps) and the ager's slot count into the master table's read-hit register (+15.9 ps). Both placements had no global-route overflow. The margin is small against the 30 to 80 ps by which nearly equal netlists have moved, but both runs meet the plan's -42 ps with over 50 ps to spare.

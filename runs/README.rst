@@ -267,3 +267,39 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 38,293 cells, SLVT 1.6%, drop 1.37%
+   * - registered compare flags, chain pipeline flops from the flow, slice placement views (f8e9337)
+     - top
+     - placement
+     - -38.6
+     - -154
+     - -
+     - 0
+     - -
+     - placed in its own build folder
+   * - same, slice final views, the top's layout build (f8e9337)
+     - top
+     - placement
+     - -45.7
+     - -197
+     - -
+     - 0
+     - -
+     - 26,248 standard cells at synthesis
+   * - chain pipeline registers in the RTL, slice placement views
+     - top
+     - placement
+     - +15.9
+     - 0
+     - -
+     - 0
+     - -
+     - placed in its own build folder
+   * - same, slice final views, the top's layout build
+     - top
+     - placement
+     - +16.6
+     - 0
+     - -
+     - 0
+     - -
+     - 26,655 standard cells at synthesis

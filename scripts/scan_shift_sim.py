@@ -41,8 +41,9 @@ def read_chains(path):
             if len(fields) >= 7 and fields[0] == "chain":
                 own[int(fields[1])] = (int(fields[5]), int(fields[6]))
             elif len(fields) >= 7 and fields[0] == "slice":
-                # any further names are the top's pipeline flops on the chain, each an inverting SDFH
-                through[int(fields[1])] = (fields[5], int(fields[6]), len(fields) - 7)
+                # optional: the top's pipeline flops on the chain and the inversions that they add
+                extra = (int(fields[7]), int(fields[8])) if len(fields) >= 9 else (0, 0)
+                through[int(fields[1])] = (fields[5], int(fields[6]), extra)
     return own, through
 
 
@@ -112,9 +113,9 @@ def main():
     slice_own = {}
     if through:
         slice_own, _ = read_chains(args.slice_chains)
-        for bit, (instance, chain, pipeline) in through.items():
+        for bit, (instance, chain, (pipeline, pipeline_inversions)) in through.items():
             length, inversions = slice_own[chain]
-            chains[bit] = (length + pipeline, inversions + pipeline)
+            chains[bit] = (length + pipeline, inversions + pipeline_inversions)
     if not chains:
         raise SystemExit("scan_shift_sim: FAIL, no chains in " + args.chains)
     log(f"{len(chains)} chains, lengths {min(length for length, _ in chains.values())} to {max(length for length, _ in chains.values())}")

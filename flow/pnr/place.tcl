@@ -42,10 +42,20 @@ foreach net $scan_enable_nets {
     $net setDoNotTouch 1
 }
 
+# hold the slice chains' pipeline registers beside their scan ports
+set pipeline_registers {}
+if {$level eq "aps_top"} {
+    source flow/scan/pipeline_registers.tcl
+    set pipeline_registers [place_pipeline_registers]
+}
+
 # place timing-driven at a density a few points above the floorplan's utilization
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 puts [format "Global placement done at %d s" [expr {[clock seconds] - $start}]]
+foreach inst $pipeline_registers {
+    $inst setPlacementStatus PLACED
+}
 foreach net $scan_enable_nets {
     $net setDoNotTouch 0
 }

@@ -42,10 +42,14 @@ if {$incremental} {
 
 # Keep a tenth of the slew and load limits in hand, because the detailed routes of long nets
 # come out longer than the global ones (a scan-enable branch at 80 um missed by 9 ps). The top
-# keeps a quarter of the slew limit: with a tenth, three of its broadcast buffers, each driving
-# 210 um to three slices, came out at up to 341 ps against 320 ps in sign-off's extraction.
-set slew_margin [expr {$level eq "aps_top" ? 25 : 10}]
-repair_design -slew_margin $slew_margin -cap_margin 10
+# keeps a quarter of the slew limit, and no wire over 150 um: with a tenth, three of its broadcast
+# buffers, each driving 210 um to three slices, came out at up to 341 ps against 320 ps in
+# sign-off's extraction, and with a quarter a BUFx6f driving 205 um still reached 333 ps.
+if {$level eq "aps_top"} {
+    repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
+} else {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 if {$level eq "aps_top"} {
     # The top's own logic misses setup by hundreds of ps after the tree, so only the worst fifth of
     # the endpoints is repaired here, and hold repair stops at a twentieth of the cells (RSZ-0060).

@@ -116,10 +116,12 @@ proc nearest_unit {units point use_last} {
     return $best
 }
 
+source flow/scan/pipeline_registers.tcl
+
 # Collect the scan flops of each clock port
 set flops_of [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [pipeline_register [$inst getName]] ne {}} {
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -169,7 +171,7 @@ dict for {first second} $second_stage_of {
 set band [expr {round(2.16 * $dbu)}]
 set report [open $level_dir/reports/scan_chains.txt w]
 puts $report "# chain bit scan_in scan_out clock length inversions"
-puts $report "# slice bit scan_in scan_out clock instance chain pipeline_flops..."
+puts $report "# slice bit scan_in scan_out clock instance chain pipeline_flops pipeline_inversions"
 set stitched 0
 
 dict for {port chain_bits} $level_plan {
@@ -311,91 +313,84 @@ dict for {port chain_bits} $level_plan {
     }
 }
 
-# Put a pipeline flop at both ends of each slice chain, beside its two ports in the top's
-# column. The wire between a port and a slice in the far east then has a cycle of its own in
-# both modes: within the port budget of the functional mode it crossed up to 300 um and missed
-# setup at SS. Each pipeline flop is a scan flop with D and SI on the same net and SE on scan_en,
-# so that it passes the chain's data on in every mode, and like every SDFH it inverts.
-if {$level eq "aps_top"} {
-    set pipe_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
-    set clock_net [[$block findBTerm clk] getNet]
-    set enable_net [[$block findBTerm scan_en] getNet]
-    if {$pipe_master eq "NULL" || $clock_net eq "NULL" || $enable_net eq "NULL"} {
-        error "stitch_chains: no SDFHx1_ASAP7_75t_L, clk net or scan_en net for the slice chains' pipeline flops"
-    }
-
-    # Create a pipeline flop at a port's pin, reading net input and driving net output
-    proc add_pipeline_flop {name master port input output clock_net enable_net} {
-        set block [ord::get_db_block]
-        set flop [odb::dbInst_create $block $master $name]
-        foreach pin_name {D SI} {
-            [$flop findITerm $pin_name] connect $input
-        }
-        [$flop findITerm SE] connect $enable_net
-        [$flop findITerm CLK] connect $clock_net
-        [$flop findITerm QN] connect $output
-        lassign [port_location $port] x y
-        $flop setLocation $x $y
-        $flop setPlacementStatus PLACED
-        return $flop
-    }
-
-    set pipeline_of [dict create]
-    foreach slice_inst [$block getInsts] {
-        if {[[$slice_inst getMaster] getName] ne "aps_slice"} {
+# Each slice chain passes a pipeline register of the RTL beside each of its two ports in the
+# top's column (scan_pipeline_in, and scan_pipeline_out under the name of its scan_out port),
+# where placement held them. They stay off the top's own chains: each gets SI on its D pin's
+# net, so that it passes the chain's data on in every mode.
+# Return the ITerms that a net reaches through buffers and inverters, with the inversions on the
+# way, as a list of {ITerm inversions} pairs; a pipeline flop is passed through its QN.
+proc reach_through_repeaters {net {inversions 0}} {
+    set reached {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        regexp {(\d+)$} [$slice_inst getName] -> slice
-        for {set chain 0} {$chain < 4} {incr chain} {
-            set bit [expr {4 * $slice + $chain}]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend reached {*}[reach_through_repeaters [[$inst findITerm Y] getNet] $inversions]
+        } elseif {[regexp {^INV} $master]} {
+            lappend reached {*}[reach_through_repeaters [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+        } else {
+            lappend reached [list $iterm $inversions]
+        }
+    }
+    return $reached
+}
 
-            # Cut each chain next to its port, behind the port's buffer, so that the repeaters
-            # that placement gave the long net stay on the flop's side towards the slice.
-            # scan_in port and its buffer, then the head flop, then the net to the slice
-            set in_term [$block findBTerm "scan_in\[$bit\]"]
-            set slice_net [$in_term getNet]
-            set port_side NULL
-            foreach iterm [$slice_net getITerms] {
-                if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getInst] findITerm Y] ne "NULL"} {
-                    set port_side [[$iterm getInst] findITerm Y]
-                    break
-                }
+# Return the inversions from a net through buffers and inverters to a port, or -1
+proc reach_port {net port {inversions 0}} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm eq $port} {
+            return $inversions
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set step [expr {[regexp {^INV} $master] ? 1 : [regexp {^(BUF|HB)} $master] ? 0 : -1}]
+        if {$step >= 0} {
+            set found [reach_port [[$inst findITerm Y] getNet] $port [expr {$inversions + $step}]]
+            if {$found >= 0} {
+                return $found
             }
-            set head_net [odb::dbNet_create $block "scan_pipeline_in_$bit"]
-            if {$port_side ne "NULL"} {
-                set slice_net [$port_side getNet]
-                $port_side disconnect
-                $port_side connect $head_net
-            } else {
-                $in_term disconnect
-                $in_term connect $head_net
-            }
-            set head [add_pipeline_flop "scan_pipeline_in_flop_$bit" $pipe_master $in_term \
-                $head_net $slice_net $clock_net $enable_net]
+        }
+    }
+    return -1
+}
 
-            # the net from the slice, then the tail flop, then the scan_out port's buffer and port
-            set out_term [$block findBTerm "scan_out\[$bit\]"]
-            set port_net [$out_term getNet]
-            set driver [net_driver $port_net]
-            set tail_net [odb::dbNet_create $block "scan_pipeline_out_$bit"]
-            if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-                set port_side [[$driver getInst] findITerm A]
-                set slice_net [$port_side getNet]
-                $port_side disconnect
-                $port_side connect $tail_net
-            } else {
-                set slice_net $port_net
-                $out_term disconnect
-                $out_term connect $tail_net
+if {$level eq "aps_top"} {
+    set pipeline_of [dict create]
+    foreach inst [$block getInsts] {
+        set found [pipeline_register [$inst getName]]
+        if {$found ne {}} {
+            dict set pipeline_of [lindex $found 1] [lindex $found 0] $inst
+        }
+    }
+    if {[dict size $pipeline_of] != 16} {
+        error "stitch_chains: pipeline registers found for [dict size $pipeline_of] of the 16 slice chains"
+    }
+    dict for {bit sides} $pipeline_of {
+        foreach side {in out} {
+            if {![dict exists $sides $side]} {
+                error "stitch_chains: no $side pipeline register of chain $bit"
             }
-            set tail [add_pipeline_flop "scan_pipeline_out_flop_$bit" $pipe_master $out_term \
-                $slice_net $tail_net $clock_net $enable_net]
-            dict set pipeline_of $bit [list $head $tail]
+            set flop [dict get $sides $side]
+            if {![string match SDFH* [[$flop getMaster] getName]]} {
+                error "stitch_chains: [$flop getName] is no scan flop"
+            }
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect [[$flop findITerm D] getNet]
         }
     }
 }
 
-# Check that the slices' chains reach the top's ports through their two pipeline flops
+# Check that each slice chain runs from its scan_in port through the head register to the slice,
+# and from the slice through the tail register to its scan_out port, and count its inversions
 if {$level eq "aps_top"} {
     foreach slice_inst [$block getInsts] {
         if {[[$slice_inst getMaster] getName] ne "aps_slice"} {
@@ -404,28 +399,32 @@ if {$level eq "aps_top"} {
         regexp {(\d+)$} [$slice_inst getName] -> slice
         for {set chain 0} {$chain < 4} {incr chain} {
             set bit [expr {4 * $slice + $chain}]
-            lassign [dict get $pipeline_of $bit] head tail
-            set loads [lsort [loads_behind_buffers [[$block findBTerm "scan_in\[$bit\]"] getNet]]]
-            if {$loads ne [lsort [list [$head findITerm D] [$head findITerm SI]]]} {
-                error "stitch_chains: scan_in\[$bit\] does not reach [$head getName] alone"
+            set head [dict get $pipeline_of $bit in]
+            set tail [dict get $pipeline_of $bit out]
+            set path_inversions 0
+            foreach {from expected} [list \
+                    [[$block findBTerm "scan_in\[$bit\]"] getNet] [$head findITerm D] \
+                    [[$head findITerm QN] getNet] [$slice_inst findITerm "scan_in\[$chain\]"] \
+                    [[$slice_inst findITerm "scan_out\[$chain\]"] getNet] [$tail findITerm D]] {
+                set reached [reach_through_repeaters $from]
+                set pins [lmap entry $reached {lindex $entry 0}]
+                if {[lsort $pins] ne [lsort [concat $expected [expr {[[$expected getMTerm] getName] eq "D" ? [[$expected getInst] findITerm SI] : {}}]]]} {
+                    error "stitch_chains: chain $bit: [$from getName] does not reach [[$expected getInst] getName] alone"
+                }
+                incr path_inversions [lindex $reached 0 1]
             }
-            set loads [loads_behind_buffers [[$head findITerm QN] getNet]]
-            set target [$slice_inst findITerm "scan_in\[$chain\]"]
-            if {[llength $loads] != 1 || [lindex $loads 0] ne $target} {
-                error "stitch_chains: [$head getName] does not reach [$slice_inst getName]/scan_in\[$chain\] alone"
+            set tail_net [[$tail findITerm QN] getNet]
+            set port_inversions [reach_port $tail_net [$block findBTerm "scan_out\[$bit\]"]]
+            if {[llength [reach_through_repeaters $tail_net]] != 0 || $port_inversions < 0} {
+                error "stitch_chains: chain $bit: [$tail getName] does not drive scan_out\[$bit\] alone"
             }
-            set driver [driver_ahead_of_buffers [[$block findBTerm "scan_out\[$bit\]"] getNet]]
-            if {$driver ne [$tail findITerm QN]} {
-                error "stitch_chains: scan_out\[$bit\] is not driven by [$tail getName]"
-            }
-            set driver [driver_ahead_of_buffers [[$tail findITerm D] getNet]]
-            if {$driver ne [$slice_inst findITerm "scan_out\[$chain\]"] || [[$tail findITerm SI] getNet] ne [[$tail findITerm D] getNet]} {
-                error "stitch_chains: [$tail getName] is not fed by [$slice_inst getName]/scan_out\[$chain\]"
-            }
-            puts $report "slice $bit scan_in\[$bit\] scan_out\[$bit\] clk [$slice_inst getName] $chain [$head getName] [$tail getName]"
+            incr path_inversions $port_inversions
+            # each SDFH inverts from D or SI to QN
+            set inversions [expr {($path_inversions + 2) % 2}]
+            puts $report "slice $bit scan_in\[$bit\] scan_out\[$bit\] clk [$slice_inst getName] $chain 2 $inversions"
         }
     }
-    puts "stitch_chains: [expr {2 * [dict size $pipeline_of]}] pipeline flops on the slices' [dict size $pipeline_of] chains"
+    puts "stitch_chains: 32 pipeline registers on the slices' 16 chains"
 }
 close $report
 puts "stitch_chains: $stitched flops on [llength [concat {*}[dict values $level_plan]]] chains of $level"

@@ -76,6 +76,10 @@ module aps_top (
     logic [127:0] upd_row;
     logic [95:0]  lvl_level;
 
+    logic [15:0]  scan_pipeline_in;
+    logic [15:0]  scan_pipeline_out;
+    logic [15:0]  slice_scan_out;
+
     logic         age_enable;
     logic [15:0]  age_epoch;
     logic [2:0]   smooth_k;
@@ -266,8 +270,8 @@ module aps_top (
         .cfg_addr   (cfg_addr),
         .cfg_data   (cfg_data),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[3:0]),
-        .scan_out   (scan_out[3:0])
+        .scan_in    (scan_pipeline_in[3:0]),
+        .scan_out   (slice_scan_out[3:0])
     );
 
     aps_slice u_slice1 (
@@ -290,8 +294,8 @@ module aps_top (
         .cfg_addr   (cfg_addr),
         .cfg_data   (cfg_data),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[7:4]),
-        .scan_out   (scan_out[7:4])
+        .scan_in    (scan_pipeline_in[7:4]),
+        .scan_out   (slice_scan_out[7:4])
     );
 
     aps_slice u_slice2 (
@@ -314,8 +318,8 @@ module aps_top (
         .cfg_addr   (cfg_addr),
         .cfg_data   (cfg_data),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[11:8]),
-        .scan_out   (scan_out[11:8])
+        .scan_in    (scan_pipeline_in[11:8]),
+        .scan_out   (slice_scan_out[11:8])
     );
 
     aps_slice u_slice3 (
@@ -338,9 +342,20 @@ module aps_top (
         .cfg_addr   (cfg_addr),
         .cfg_data   (cfg_data),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[15:12]),
-        .scan_out   (scan_out[15:12])
+        .scan_in    (scan_pipeline_in[15:12]),
+        .scan_out   (slice_scan_out[15:12])
     );
+
+    // Each slice chain passes a register beside each of its two ports in the top's column, so
+    // that the wire of up to 300 um between a west-edge scan port and a slice has a cycle of its
+    // own: within the port budget of the func mode it missed setup at SS. The flow makes these
+    // registers scan flops with D and SI on one net, so that they pass the chain on in every mode.
+    always_ff @(posedge clk) begin
+        scan_pipeline_in <= scan_in[15:0];
+        scan_pipeline_out <= slice_scan_out;
+    end
+
+    assign scan_out[15:0] = scan_pipeline_out;
 
     // The flow stitches the top's own chains, so their ports are tied here.
     assign scan_out[20:16] = 5'd0;
