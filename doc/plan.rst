@@ -132,4 +132,4 @@ The second change adds a sticky flag, set when a full queue drops a report and r
 RTL freeze
 ----------
 
-The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
+The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). A third added a pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``), for the setup of slice 3's scan outputs in the ``func`` mode at sign-off; they are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
