@@ -303,3 +303,21 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - -
      - 26,655 standard cells at synthesis
+   * - top rebuilt with flow-created chain pipeline flops (f8e9337)
+     - top
+     - final, sign-off FAIL
+     - +9.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - equiv and rtl failed on the slices' scan_in pins; 1 slew pin
+   * - top rebuilt with the chain pipeline registers in the RTL (8e0dd25)
+     - top
+     - final, sign-off OPEN
+     - +8.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 37,244 cells, SLVT 0.8%, drop 1.37%; 1 slew pin open

@@ -15,16 +15,16 @@ aps_slice,wire_length_um,193968
 aps_top,bench_cycles,5543
 aps_top,bench_decisions_per_cycle,4
 aps_top,bench_latency_cycles,9
-aps_top,cell_area_um2,5435.64
+aps_top,cell_area_um2,5463.3
 aps_top,core_area_um2,57886.2
 aps_top,die_area_um2,58070.3
 aps_top,excepted_endpoints,4668
 aps_top,exceptions,14
-aps_top,hold_slack_ns,0.002607
+aps_top,hold_slack_ns,0.005687
 aps_top,max_delays_ns,10.833
 aps_top,period_ns,0.833
-aps_top,power_mw,256.774
-aps_top,setup_slack_ns,-0.039694
-aps_top,synth_cells,26530
-aps_top,timed_endpoints,23094
-aps_top,wire_length_um,286740
+aps_top,power_mw,257.11
+aps_top,setup_slack_ns,0.008655
+aps_top,synth_cells,26655
+aps_top,timed_endpoints,24116
+aps_top,wire_length_um,285456
