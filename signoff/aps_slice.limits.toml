@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline frozen at RTL freeze: 67.284 x 156.060 um, 52% utilization on the final layout
+[[goal]]
+figure = "die_area_um2"
+max = 10501

@@ -73,3 +73,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: 340.848 x 170.370 um, the 2:1 die around four 52% slices
+[[goal]]
+figure = "die_area_um2"
+max = 58071
