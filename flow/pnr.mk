@@ -78,8 +78,20 @@ $(LEVEL_DIR)/4_cts.odb: $(LEVEL_DIR)/3_place.odb $(LEVEL_DIR)/4_cts.inputs
 $(LEVEL_DIR)/5_route.inputs: FORCE
 	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/route.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
 
+# The top's route stage lists every net with a stretch over the slices' band longer than the
+# repair's 150 um wire limit (scripts/slice_crossings.py); the whole sign-off run fails on one.
 $(LEVEL_DIR)/5_route.odb: $(LEVEL_DIR)/4_cts.odb $(LEVEL_DIR)/5_route.inputs
 	$(call run_stage,5_route,flow/pnr/route.tcl)
+	$(if $(filter aps_top,$(LEVEL)),@DB=$@ ROUTED=1 REPORT=$(LEVEL_DIR)/reports/5_route_crossings.rpt \
+	    openroad -python -exit -no_init scripts/slice_crossings.py > $(LEVEL_DIR)/5_route_crossings.log 2>&1; \
+	    status=$$?; grep -v '^  ' $(LEVEL_DIR)/reports/5_route_crossings.rpt 2>/dev/null || tail -5 $(LEVEL_DIR)/5_route_crossings.log; \
+	    [ $$status -le 1 ] || { echo "slice_crossings could not run"; exit 1; })
+
+# the same list on any routed top database
+.PHONY: slice_crossings
+CROSSINGS_DB ?= $(LEVEL_DIR)/6_final.odb
+slice_crossings:
+	DB=$(CROSSINGS_DB) ROUTED=1 openroad -python -exit -no_init scripts/slice_crossings.py
 
 $(LEVEL_DIR)/6_final.inputs: FORCE
 	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/final.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL))

@@ -75,6 +75,7 @@ signoff:
 	    openroad -python -exit -no_init scripts/check_floorplan.py)
 	$(call signoff_step,floorplan_top,LEVEL=aps_top DB=$(BUILD)/aps_top/6_final.odb LIMITS=signoff/aps_top.limits.toml \
 	    openroad -python -exit -no_init scripts/check_floorplan.py)
+	$(call signoff_step,crossings_top,$(SUB_MAKE) slice_crossings LEVEL=aps_top CROSSINGS_DB=$(BUILD)/aps_top/6_final.odb)
 	$(call signoff_step,spares_slice,$(SUB_MAKE) check_spares LEVEL=aps_slice SPARES_DB=$(BUILD)/aps_slice/6_final.odb)
 	$(call signoff_step,spares_top,$(SUB_MAKE) check_spares LEVEL=aps_top SPARES_DB=$(BUILD)/aps_top/6_final.odb)
 	$(call signoff_step,scan_slice,$(SUB_MAKE) scan_sim LEVEL=aps_slice SCAN_DB=$(BUILD)/aps_slice/6_final.odb)

@@ -344,7 +344,7 @@ if {$level eq "aps_top"} {
             }
             dict set arrivals $tap/A [expr {$sum / [llength $pins]}]
         }
-        foreach slice [get_cells u_slice*] {
+        foreach slice [get_cells -filter "ref_name == aps_slice" *] {
             dict set arrivals [get_full_name $slice]/clk [expr {[get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise] + $slice_insertion}]
         }
         if {$round == 0} {
@@ -467,8 +467,15 @@ repair_timing -hold -hold_margin 15 -verbose
 buffer_hold_endpoints cts -placement
 report_corner_slack 4_cts_hold
 
-# Legalize repair cells and write the checkpoint
+# Legalize repair cells and write the checkpoint. At the top, the repair's cells that the
+# legalizer put in the strip across the slices' band from their net's other pins move over.
 detailed_placement
+if {$level eq "aps_top"} {
+    source flow/pnr/strips.tcl
+    for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
+        detailed_placement
+    }
+}
 check_placement -verbose
 write_db $level_dir/4_cts.odb
 write_def $level_dir/4_cts.def

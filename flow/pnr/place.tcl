@@ -60,6 +60,15 @@ foreach net $scan_enable_nets {
     $net setDoNotTouch 0
 }
 
+# At the top, give each constant load a tie cell of its own beside it, so that no constant net
+# spans the die, and move the cells that make a net cross the slices' band (flow/pnr/strips.tcl).
+if {$level eq "aps_top"} {
+    repair_tie_fanout -separation 1 $tie_hi_cell/H
+    repair_tie_fanout -separation 1 $tie_lo_cell/L
+    source flow/pnr/strips.tcl
+    keep_nets_off_band
+}
+
 # add spares among the placed cells, then stitch the chains through them
 source flow/pnr/spares.tcl
 source flow/scan/stitch_chains.tcl
@@ -80,6 +89,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+# the repair's buffers, legalized out of the band, can land in either strip
+if {$level eq "aps_top"} {
+    for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
+        detailed_placement
+    }
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -63,6 +63,19 @@ if {$level eq "aps_top"} {
 }
 buffer_hold_endpoints route -global_routing
 detailed_placement
+# At the top, the legalizer moves repair buffers out of the slices' band into either strip, and a
+# buffer in the south strip on a net to the north side leaves a 156 um stretch over the band that
+# nothing can split (flow/pnr/strips.tcl). Such cells move across, and the moved nets are repaired
+# again at the placement estimate, up to three rounds.
+if {$level eq "aps_top"} {
+    source flow/pnr/strips.tcl
+    for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
+        detailed_placement
+    }
+}
 if {$incremental} {
     global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 } else {
