@@ -55,6 +55,16 @@ $(LEVEL_DIR)/3_place.png: $(LEVEL_DIR)/3_place.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(LEVEL_DIR)/3_place.def $@ --small $(LEVEL_DIR)/3_place_small.png \
 	    $(addprefix --lef ,$(PNR_LEFS))
 
+# picture of the whole block from the final DEFs: the top's cells and SRAMs, each slice's own
+# cells and SRAMs inside its outline, and the supply straps faint
+.PHONY: block_image
+block_image: $(BUILD)/aps_top/6_final_block.png
+
+$(BUILD)/aps_top/6_final_block.png: $(BUILD)/aps_top/6_final.def $(SLICE_DIR)/6_final.def scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $@ --small $(BUILD)/aps_top/6_final_block_small.png \
+	    $(addprefix --lef ,$(filter-out %/aps_slice.lef,$(PNR_LEFS)) $(SLICE_DIR)/aps_slice.lef) \
+	    --block-def aps_slice=$(SLICE_DIR)/6_final.def
+
 # placed design against the floorplan and scan targets
 check_floorplan: $(LEVEL_DIR)/3_place.odb
 	LEVEL=$(LEVEL) DB=$(LEVEL_DIR)/3_place.odb LIMITS=signoff/$(LEVEL).limits.toml \

@@ -8,13 +8,15 @@ import klayout.db as db
 import klayout.lay as lay
 
 SRAM_PREFIX = "fakeregfile_"
+FILL_PREFIXES = ("FILLER", "DECAP")
 BLOCK_NAMES = ("aps_slice",)
 STRAP_LAYERS = ("M5", "M6", "M7")
 
 # fill colour, frame colour, dither pattern (0 solid, 1 hollow, 2 dotted) and frame width in pixels
 STYLES = {
     "cells": (0xa8b8c8, 0xa8b8c8, 0, 0),
-    "straps": (0xf3cfcf, 0xf3cfcf, 0, 0),
+    "block_cells": (0x9cc09c, 0x9cc09c, 0, 0),
+    "straps": (0xf3cfcf, 0xf3cfcf, 2, 0),
     "sram": (0x2f6fb0, 0x1c4670, 0, 1),
     "block": (0xe8c872, 0x9a7a20, 0, 1),
     "pins": (0xc01818, 0xc01818, 0, 0),
@@ -52,7 +54,20 @@ def macro_sizes(lef_files):
     return sizes
 
 
-def build_picture(source, sizes, pin_marker):
+def block_shapes(block_source, sizes):
+    """Outlines of the SRAMs and standard cells of a hardened block, in its own coordinates"""
+    shapes = {"sram": [], "block_cells": []}
+    for inst in block_source.top_cell().each_inst():
+        name = inst.cell.name
+        if name not in sizes or name.startswith(FILL_PREFIXES):
+            continue
+        kind = "sram" if name.startswith(SRAM_PREFIX) else "block_cells"
+        width, height = sizes[name]
+        shapes[kind].append(db.DBox(0, 0, width, height).transformed(inst.dcplx_trans))
+    return shapes
+
+
+def build_picture(source, sizes, pin_marker, blocks=None):
     """Copy the die, instances, straps and pins of the top cell to one layer each"""
     picture = db.Layout()
     picture.dbu = source.dbu
@@ -67,7 +82,7 @@ def build_picture(source, sizes, pin_marker):
     counts = {"sram": 0, "block": 0, "cells": 0}
     for inst in source_top.each_inst():
         name = inst.cell.name
-        if name not in sizes:
+        if name not in sizes or name.startswith(FILL_PREFIXES):
             continue
         if name.startswith(SRAM_PREFIX):
             kind = "sram"
@@ -78,6 +93,13 @@ def build_picture(source, sizes, pin_marker):
         width, height = sizes[name]
         top.shapes(layers[kind]).insert(db.DBox(0, 0, width, height).transformed(inst.dcplx_trans))
         counts[kind] += 1
+
+        # draw a hardened block's own cells and SRAMs where its layout was given
+        if kind == "block" and blocks and name in blocks:
+            for inner_kind, boxes in blocks[name].items():
+                for box in boxes:
+                    top.shapes(layers[inner_kind]).insert(box.transformed(inst.dcplx_trans))
+                counts[inner_kind] = counts.get(inner_kind, 0) + len(boxes)
 
     # draw each supply strap as a thin line, and mark each signal pin with a small square
     marker = int(round(pin_marker / source.dbu))
@@ -104,11 +126,12 @@ def build_picture(source, sizes, pin_marker):
                 square = db.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker)
                 top.shapes(layers["pins"]).insert(square & die)
                 pin_count += 1
-    print(f"layout_image: {counts['sram']} SRAMs, {counts['block']} blocks, {counts['cells']} standard cells, {pin_count} pins")
+    inner = f", {counts['block_cells']} standard cells inside them" if "block_cells" in counts else ""
+    print(f"layout_image: {counts['sram']} SRAMs, {counts['block']} blocks{inner}, {counts['cells']} standard cells, {pin_count} pins")
     return picture
 
 
-def show_picture(picture):
+def show_picture(picture, hollow_blocks=False):
     view = lay.LayoutView()
     view.show_layout(picture, False)
     view.set_config("background-color", "#ffffff")
@@ -118,8 +141,10 @@ def show_picture(picture):
     view.clear_layers()
 
     # draw cells and macros first, then the straps that cross them, pins and the outline
-    for name in ("cells", "sram", "block", "straps", "pins", "outline"):
+    for name in ("block", "block_cells", "cells", "sram", "straps", "pins", "outline"):
         fill, frame, dither, frame_width = STYLES[name]
+        if name == "block" and hollow_blocks:
+            dither = 1
         node = lay.LayerPropertiesNode()
         node.source = f"{LAYER_NUMBERS[name]}/0@1"
         node.fill_color = fill
@@ -151,6 +176,8 @@ def main():
     parser.add_argument("--size", type=int, default=1600, help="longer side in pixels")
     parser.add_argument("--small", help="second picture for the README")
     parser.add_argument("--small-size", type=int, default=800)
+    parser.add_argument("--block-def", action="append", default=[], metavar="NAME=DEF",
+                        help="a hardened block's own layout, drawn inside each of its instances")
     args = parser.parse_args()
 
     print(f"layout_image: reading {args.def_file}")
@@ -158,8 +185,16 @@ def main():
 
     # size the pin marker to about three pixels of the large picture
     die = source.top_cell().dbbox()
-    picture = build_picture(source, macro_sizes(args.lef), 1.5 * max(die.width(), die.height()) / args.size)
-    view = show_picture(picture)
+    sizes = macro_sizes(args.lef)
+
+    # read each hardened block's layout
+    blocks = {}
+    for item in args.block_def:
+        name, _, block_def = item.partition("=")
+        print(f"layout_image: reading {block_def} for {name}")
+        blocks[name] = block_shapes(read_def(block_def, args.lef), sizes)
+    picture = build_picture(source, sizes, 1.5 * max(die.width(), die.height()) / args.size, blocks)
+    view = show_picture(picture, hollow_blocks=bool(blocks))
     save_picture(view, args.png_file, args.size)
     if args.small:
         save_picture(view, args.small, args.small_size)
