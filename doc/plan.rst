@@ -120,6 +120,47 @@ Budgets
 
 **Timing.** Each stage is sized for about 700 ps of logic: the 833 ps period less clock to output (about 60 ps at SS), setup (about 15 ps), 25 ps of uncertainty and the 5% derate. SLVT cells are kept out of synthesis and allowed only in timing repair, up to 25% of the cells of each level.
 
+Constraints
+-----------
+
+Each level has one SDC per mode (``func``, ``shift``) under sdc/. Every timing exception has its reason in a comment above it. The top has 14: six path exceptions in each mode and one case analysis in each. Sign-off counted 4,668 excepted endpoints on the top layout of 8e0dd25 (102 in ``func``, 4,566 in ``shift``). The endpoint lists below come from OpenSTA on that final netlist, with each mode's SDC and each exception's ``-from`` and ``-to``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (both modes unless named)
+     - Endpoints in func
+     - Endpoints in shift
+     - What they are, and why that many
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``: 0 in ``func``, 1 in ``shift``
+     - -
+     - -
+     - These hold the mode. They remove no endpoint of their own.
+   * - ``set_max_delay`` of one core period, ``-ignore_clock_latency``, ``clk`` to ``ring_clk``
+     - 18
+     - 18
+     - The 16 ``response_data`` registers of the ring node, loaded from ``read_data`` and held until the acknowledge comes back, and the two first stages of the ring node's synchronizer (``acknowledge`` and ``core_in_reset``). These are every register that ``clk`` launches into the ``ring_clk`` domain.
+   * - ``set_max_delay`` of one core period, ``ring_clk`` to ``clk``
+     - 29
+     - 29
+     - 16 ``access_data`` and 8 ``access_address`` registers, and ``access_write``, loaded from the request that the handshake holds stable. Three more registers load from ``request_address[0]`` to ``[2]``; the final netlist names them ``_44673_`` to ``_44675_``. The last is the first stage of the request synchronizer. These are every register that ``ring_clk`` launches into the ``clk`` domain.
+   * - ``set_false_path -hold`` on the same two crossings
+     - 18 and 29
+     - 18 and 29
+     - The same endpoints. Sign-off asks for this pair of exceptions on every crossing: the bound is kept, and hold is removed.
+   * - ``set_max_delay`` of one period from ``rst_n`` and ``ring_rst_n``, ``-ignore_clock_latency``
+     - 4
+     - 2,236
+     - In ``func``: the D input of each reset synchronizer's first stage, and the two gates of the ``test_mode`` bypass where the case analysis stops the path. In ``shift``, ``test_mode`` passes each reset port straight to the registers, so the bound covers every register the reset reaches: 1,538 in the register file, 393 in the queue levels, 84 thresholds, 64 in the master table, 35 in the report queue, the ring node's and ring port's registers, and the rest of the top's own control. The period there is the 10 ns shift period.
+   * - ``set_false_path -hold`` from the same ports
+     - 4
+     - 2,236
+     - The same endpoints. The reset ports are asynchronous to every clock, and sign-off asks for this pair on an asynchronous input.
+
+No exception was narrowed, because none covers more than its reason. The two crossing exceptions name clocks rather than registers, and they cover exactly the registers that launch into the other domain. A new unsynchronized crossing between the two clocks would be covered silently. The endpoint lists above were read for this table, and no automatic check repeats that reading. The ``shift`` count of the reset bound is large because the bypass reaches every register. Those registers keep their setup check at the 10 ns shift period through the bound, and only their hold on the reset path is removed. In scan test the reset ports are driven by the tester and not by the chip.
+
+The slice has no timing exception. Its only constraint of that kind is the case analysis on ``scan_en`` in each mode.
+
 Respin provisions
 -----------------
 
