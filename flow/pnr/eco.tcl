@@ -42,7 +42,13 @@ foreach inst [$block getInsts] {
 # The global router's netlist callbacks crash a swap when no route was started (signal 11 in
 # GlobalRouter::addDirtyNet), and closing the route destroys the wires of every net on a swapped
 # cell, so this session only chooses the swaps. eco_apply.tcl makes them on the database.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# The top keeps 10 ps of setup and 6 ps of hold in hand, the margins of its last signed layout,
+# because the respin reroutes nets on this database and is signed off on the same limits.
+set setup_margin [expr {$level eq "aps_top" ? 10 : 5}]
+set hold_margin [expr {$level eq "aps_top" ? 6 : 0}]
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
@@ -77,10 +83,10 @@ foreach line [split $slew_report "\n"] {
     }
 }
 
-# Swap the launching cell of each hold miss at FF one flavour slower where its setup slack leaves
-# 30 ps. The misses are listed first, because a swap frees the path ends that timing returned.
+# Swap the launching cell of each hold path at FF under the margin one flavour slower where its
+# setup slack leaves 30 ps. The paths are listed first, because a swap frees the path ends that timing returned.
 set hold_misses {}
-foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
     set launch [get_property $path_end startpoint]
     if {[get_cells -quiet -of_objects $launch] ne ""} {
         lappend hold_misses [list [get_full_name $launch] [get_full_name [get_property $path_end endpoint]]]
