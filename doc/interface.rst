@@ -159,6 +159,32 @@ The decision is:
 
 Because *r* < *T* whenever *T* > 0, the last row always finds an uplink, and that uplink has a nonzero weight.
 
+The respin (revision B) takes the hash uplink when every weight is zero, with the same fallback to *e* that hash mode has. Only the third row of the base (revision A) changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Revision A
+     - Revision B
+   * - ``HASH_MODE`` is 1 and *h* is eligible
+     - *h*
+     - *h*
+   * - ``HASH_MODE`` is 1 and *h* is not eligible
+     - *e*
+     - *e*
+   * - ``HASH_MODE`` is 0, *T* is 0 and *h* is eligible
+     - *e*
+     - *h*
+   * - ``HASH_MODE`` is 0, *T* is 0 and *h* is not eligible
+     - *e*
+     - *e*
+   * - ``HASH_MODE`` is 0 and *T* > 0
+     - the lowest *i* with *r* < *s*\ :sub:`i`
+     - the lowest *i* with *r* < *s*\ :sub:`i`
+
+With no uplink eligible, *T* is 0 and *h* is not eligible, so both revisions give 0. The in-flight counter of the chosen uplink is charged in both revisions, as for any decision.
+
 Every input to the decision is read in the cycle of the stage that uses it:
 
 .. list-table::
@@ -323,7 +349,7 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
      - ``STATUS``
      - R
      -
-     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY``, bit 2 ``QUEUE_FULL``. Bits 15:3 reserved
+     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY``, bit 2 ``QUEUE_FULL``, bit 3 ``DROP_SEEN`` (revision B only, see below). Bits 15:3 reserved in revision A, bits 15:4 in revision B
    * - 0x02
      - ``CONTROL``
      - RW
@@ -386,6 +412,20 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
      - A write goes to slice ``CFG_SLICE``. A read returns its copy
 
 A write to either half of a counter clears the whole counter. The two halves are read separately and are not a snapshot, so read the high half, the low half and the high half again.
+
+``DROP_SEEN`` (revision B) is a sticky flag. It is set at the end of every cycle in which an arrival finds the report queue full, that is, whenever ``REPORTS_DROPPED`` counts. It stays set until the core reset, or until a write to either half of ``REPORTS_DROPPED``. A ``STATUS`` read returns the flag as it stands in the cycle in which the core side performs the access. Where events meet in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle
+     - Outcome
+   * - A drop and a write to ``REPORTS_DROPPED``
+     - The flag is set. The counter's clear wins (see Order where requests meet), so the counter can read 0 while the flag reads 1
+   * - A drop and the access cycle of a ``STATUS`` read
+     - The read returns the flag from before the drop. A read whose access falls in the next cycle or later returns 1
+   * - The first cycle after the core reset ends
+     - The flag is 0. No drop can happen yet, because the queue is empty after reset and holds 64 arrivals before it is full
 
 Slice registers
 ~~~~~~~~~~~~~~~
