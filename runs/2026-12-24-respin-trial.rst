@@ -1,0 +1,106 @@
+Slice respin trial: metal-only routing
+======================================
+
+A metal-only change must start from the routed, signed-off slice and leave every cell, every layer through M1 and the wiring of every net that the change does not touch exactly as they are. The timing ECO's method (``global_route -start_incremental``, ``dbWire_destroy``, ``detailed_route`` on the ``.odb``) cannot promise that, because its detailed router rips up and reroutes neighbouring nets. This trial proves a method on one small edit, in ``flow/eco/metal_eco.py`` with the edits in ``flow/eco/trial.edits``.
+
+The trial edit wires the spare NAND2 of group 14 into the slice. Its inputs leave the tie net ``spare_14_low`` and read ``net4622`` and ``net4681``, two hold-buffer outputs that each feed one scan input only, so the edit adds two loads on shift paths and changes no function. Its output drives a new net, ``eco_trial_nand``, into the spare inverter of the same group, whose output stays open. The change uses two spare gates and touches four nets.
+
+The base is the signed-off slice (``6_final.odb``, ``.def``, ``.gds`` and ``.v`` in the build folder, after the timing ECO), with 211,918 cells including fill and 36,035 nets. Every run used two threads on a machine shared with another long run, so the times are upper bounds. Most of the routing session goes to reading the DEF, holding the other nets and the router's setup, not to the four nets.
+
+Method
+------
+
+Each try reads the base DEF in a scratch session, makes the edits in the database, destroys the wires of the four changed nets, and turns every other routed net into a special net whose special wires are the same rectangles and vias. The router then sees those 35,900 nets as fixed shapes and routes only the changed nets. The changed nets' entries are then written into a copy of the base DEF, whose other text stays byte for byte as it was. A second session reads that DEF into the respin database, carries over the ``dont_touch`` flags and the ``routing_layers`` property, and writes the netlist and the SPEF. A third compares every cell and the connections and wires of every net with the base database, and the GDS is streamed by ``flow/pnr/stream_gds.py`` with the flow's arguments. Fill is the base's own, since no cell moves.
+
+Names in an edits file are written as the DEF writes them, with escaped brackets (``total_sum_p4\[8\]$_DFF_P_``). The full run is::
+
+    python3 flow/eco/metal_eco.py all --base-dir build/aps_slice --edits flow/eco/trial.edits --work build/respin/trial3
+    $PYTHON_EXE scripts/gds_xor.py build/aps_slice/6_final.gds build/respin/trial3/6_final.gds
+    python3 scripts/count_spares_used.py --level aps_slice build/aps_slice/6_final.v build/respin/trial3/6_final.v
+
+Tries
+-----
+
+The first try let the router choose its own pin access. It routed the four nets in 51 s with no violation and changed no other net, but M1 failed the XOR with 12 polygons. Each is all or part of the M1 pad of a VIA12 (18 by 22 nm), which reaches up to 11 nm past the end of the pin's M1 where the router put the via at another place on the pin, or where it took a via away::
+
+    gds_xor: M1        19/0      758400    758400 shapes, 12 XOR polygons, 0 label changes, DIFFERENT (8.4 s)
+    gds_xor:     at (52.092,62.487;52.11,62.498)
+    gds_xor:     at (52.164,62.487;52.182,62.498)
+
+Pin vias must therefore stay where the base has them. The second try keeps each VIA12 of the changed nets at its place and gives its M2 pad to the router as a block pin of the net that the pin now belongs to, so that the router reaches it from M2 and above and makes no via to M1. A pin without a via in the base (the NAND2's output) gets a new VIA12 whose M1 pad lies inside the pin's own M1. Its first run left two end-of-line violations between the new pad and the NAND2 input's pad in the same track, 26 nm apart, which no router iteration could clear:
+
+::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:net4681 net:eco_trial_nand
+        bbox = (50.6390, 63.0180) - (50.6650, 63.0180) on Layer M2
+
+The new pad now keeps twice the M2 spacing beyond its ends and moved one track down. The next run was clean in the router but failed the XOR with one sliver at (52.308, 62.685), on input A of the spare XOR2. That pin has M2 shapes of its own, so it had stayed on its net and lost its base via. Such a pin now stays connected and keeps its base via as a block pin as well. The third run passed every check.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Router's own pin access
+     - Pin vias held
+   * - Changed nets (rerouted, one of them new)
+     - 4
+     - 4
+   * - Other nets with changed pins or wires
+     - 0
+     - 0
+   * - Cells moved, resized, added or removed
+     - 0
+     - 0
+   * - Router violations after the last iteration
+     - 0
+     - 0
+   * - M1 XOR polygons
+     - 12
+     - 0
+   * - Layers through M1 clean
+     - 18 of 19
+     - 19 of 19
+   * - Scratch routing session
+     - 51 s
+     - 65 s
+   * - Whole respin (route, splice, database, compare, GDS)
+     - not measured
+     - 98 s
+   * - XOR through M1
+     - 76 s
+     - 75 s
+   * - Spare gates used
+     - 2
+     - 2
+
+The special wires were checked against the base GDS. Every net's rectangles and vias, drawn as the scratch session makes them, equal the routing in the GDS on M2 to M5 (151,581, 445,796, 19,014 and 74,580 shapes, with no XOR polygon), so the router sees the held nets exactly as they are.
+
+The comparison reads both databases and compares each net's pins and wire shapes, and it agrees with a comparison of the DEFs' NETS sections entry by entry, in which only ``net4622``, ``net4681`` and ``spare_14_low`` differ and ``eco_trial_nand`` is new::
+
+    metal_eco: cells: 211918 in the base, 0 missing, moved or resized, 0 added
+    metal_eco: nets: 36035 in the base, 1 new, 3 with other pins, 3 with other wires
+    metal_eco: nets changed outside the edits: 0
+    [INFO DRT-0199]   Number of violations = 0.
+    gds_xor: M1        19/0      758400    758401 shapes, 0 XOR polygons, 0 label changes, clean (8.2 s)
+    gds_xor: PASS, 19 layers through M1 are equal (75 s)
+    count_spares_used: aps_slice: 2 of 1323 spare gates used, within the limit of 30 per instance
+
+The one added M1 shape is the new pad on the NAND2's output, inside the pin. The XOR leaves out V1 to V9 and M2 to M9 with their pin and label layers, and checks the wells, fins, gate, gate cut, active, selects, LIG, LISD, V0, M1, SDT, the threshold layers, the cell boundaries and the die area. The kit's KLayout deck, run on the same 10.5 by 6.5 um window cut from the base and the respin, gave 986 markers on each, with the same count in every rule. Where the markers come from was not examined, and most lie on front-end layers that no route touches. The same window of the first try gave one more (``V1.S.4``).
+
+The respin SPEF differs from the base's on 39 nets, the changed ones and their neighbours through coupling (``net4681`` by 33%, ``net6481`` by 15%). ``flow/pnr/abstract.tcl`` wrote the SS Liberty and the uncut abstract from the respin in 20 s.
+
+Both checks were seen to fail. ``gds_xor.py`` on a copy of the base GDS with one NAND2x1 moved by one site (0.054 um) reported 16 of 19 layers different and exited 1. On a missing respin GDS it exited 2. ``count_spares_used.py`` on a respin netlist with 29 more spare inverters wired in reported 31 of 1,323 spare gates used and exited 1. On a missing netlist it exited 2.
+
+A spare flop as a new register
+------------------------------
+
+A spare flop that becomes a new register of the patched RTL can carry that register's synthesised name. An edit line ``rename spare_14_flop NAME`` renames the cell in the scratch database (``dbInst::rename``, which refuses a name already in use) and in the DEF's components and net pins. Renaming changes no mask. A trial run with the name ``u_trial.sticky_q$_DFF_P_`` passed the same comparison, and ``count_spares_used.py`` counted the renamed flop as used. Sign-off's equivalence check handles renamed registers without a name match, but its help says that proofs are quicker and failures clearer when registers keep their names. Its frozen-design check (``[frozen]`` with ``keep = ["logic"]``) wants registers to keep their names, so the new register must be listed under that table's ``except`` with a reason.
+
+Not checked
+-----------
+
+Sign-off was not run on the respin. Its timing, antennas, DRC over the whole die, LVS and equivalence were not checked, nor was the top with the respin slice. Only the SS view was written. The FF and TT views, the abstract's pin cutouts and the top's views were not. The respin database is read from the patched DEF, so it lacks what a DEF does not carry. It is 78 MB against the base's 93 MB, and what makes the difference was not found. The change touched no port, no clock or other net with a non-default rule, and no net longer than a few micrometres. A real change on a long net reroutes the whole net, which moves its timing. A pin that an edit leaves open is refused, because its via would be left behind. The options for the top (``--lef`` for the slice abstract, ``--block-gds`` for the slice layout) were not run. The incremental route on the ``.odb``, which is known to reroute untouched nets, was not tried.
