@@ -104,3 +104,19 @@ Not checked
 -----------
 
 Sign-off was not run on the respin. Its timing, antennas, DRC over the whole die, LVS and equivalence were not checked, nor was the top with the respin slice. Only the SS view was written. The FF and TT views, the abstract's pin cutouts and the top's views were not. The respin database is read from the patched DEF, so it lacks what a DEF does not carry. It is 78 MB against the base's 93 MB, and what makes the difference was not found. The change touched no port, no clock or other net with a non-default rule, and no net longer than a few micrometres. A real change on a long net reroutes the whole net, which moves its timing. A pin that an edit leaves open is refused, because its via would be left behind. The options for the top (``--lef`` for the slice abstract, ``--block-gds`` for the slice layout) were not run. The incremental route on the ``.odb``, which is known to reroute untouched nets, was not tried.
+
+Change 1 on the slice
+---------------------
+
+The base netlist already holds the revision's select. The select reads ``~hash_mode`` (``_00305_``) at three gates. One of them, ``_31406_``, is the AND of ``~hash_mode`` and ``_26778_``, the NAND3 that ends the AND trees over the inverted outputs of ``prefix_p6[253]`` to ``[263]``, so its output ``_26779_`` is ``~(hash_mode | zero_total)``. Moving the other two loads (``_31401_`` and ``_32289_``, input A) onto ``_26779_`` replaces ``hash_mode`` by ``hash_mode | zero_total`` wherever the select reads it, which is the RTL patch. The edits are in ``eco/change1_slice.edits``. The same method routed them on the signed-off slice:
+
+.. code-block:: text
+
+   metal_eco: nets: 36035 in the base, 0 new, 2 with other pins, 2 with other wires
+   metal_eco:   _00305_
+   metal_eco:   _26779_
+   metal_eco: nets changed outside the edits: 0
+   gds_xor: PASS, 19 layers through M1 are equal (73 s)
+   count_spares_used: PASS
+
+The change uses no spare gate. The reading of the netlist above is the only proof so far: neither equivalence with the patched RTL nor timing, DRC or LVS was run on this layout, and it is not part of the build yet.
