@@ -52,5 +52,6 @@ ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 endif
 -include flow/signoff.mk
+-include flow/respin.mk
 
 FORCE:

@@ -120,3 +120,27 @@ The base netlist already holds the revision's select. The select reads ``~hash_m
    count_spares_used: PASS
 
 The change uses no spare gate. The reading of the netlist above is the only proof so far: neither equivalence with the patched RTL nor timing, DRC or LVS was run on this layout, and it is not part of the build yet.
+
+First sign-off of the slice's revision B
+----------------------------------------
+
+``make respin_slice`` copies the RTL, testbenches, model and tests into ``build/respin/src``, applies the four patches of ``eco/``, writes revision B's vector files with the model, synthesizes the patched slice with the base's settings and routes ``eco/change1_slice.edits`` on the signed-off slice (the slice of the whole run of a0a272d, whose databases equal those of b4d339b's). ``signoff run signoff/aps_slice_respin.toml -j 3`` on that layout:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  routing      5 of 6 items passed
+           fail rules/Min_Area/M2: 1 ... _00305_ at 27.513 64.611 um
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for aps_slice_respin
+   figures: ... setup_slack_ns=0.004494 hold_slack_ns=0.004655 ...
+   SIGNOFF FAIL aps_slice_respin (not signed off): 28 passed; failed: routing, record
+
+Equivalence with the patched RTL's synthesis and with the patched RTL passes, so the two pin moves are change 1. The frozen check finds no cell added, removed, moved or resized and the layers through M1 unchanged, and the goals on the four cell counts pass. Setup fell from +5.2 ps to +4.5 ps, because ``_26779_`` now drives two more loads. Hold is unchanged at +4.7 ps. The router reported no violation, but sign-off's routing rules find one M2 shape of the rerouted net ``_00305_`` below the minimum area. The cause was not examined. ``record`` fails because the respin has no recorded figures yet, and they are to be recorded only once the run passes.
+
+The respin's bench has twelve runs, the most that sign-off takes. Against the base's list, ``slice_zero_total.hex`` replaces the vector file of slice 2 and ``+test=zero_total`` replaces ``+test=random``. ``scripts/respin_bench.sh`` still runs all of the base runs on revision B.
