@@ -133,7 +133,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - A top net that runs from the south strip to a slice's north pins or the north channel crosses the slices' band, where the top has no rows, so no repeater can split it. On the top layout of 8e0dd25, placement had put the output inverter of the register ``scan_pipeline_in[9]`` in the south strip. The route stage's repair split the chain net to slice 2, and legalization moved its buffers to both strips. This left a 156 um stretch in the channel beside slice 2, and ``wire10767/A`` reached 407 ps of slew against 320 ps at sign-off.
      - serious
      - The placement, tree and route stages move every cell that makes a net cross the band to the side of the net's fixed pins, or to the column's corner when the cell also connects to the column (``flow/pnr/strips.tcl``). The route stage then repairs the moved nets again. Each constant load gets a tie cell of its own, so that no tie net spans the die. ``scripts/slice_crossings.py`` lists every net with pins on both sides, and every routed stretch over the band longer than the 150 um wire limit.
-     - the route stage's crossing report and the crossings step of ``make signoff``. On 8e0dd25's layout it names nine nets, ``net10768`` (the input of ``wire10767``) among them. The result on the layout of the current whole run is in the README's status.
+     - the route stage's crossing report and the crossings step of ``make signoff``. On 8e0dd25's layout it names nine nets, ``net10768`` (the input of ``wire10767``) among them. On the whole run of b4d339b it names none, and sign-off's slew check passes with every pin within its limit.
    * - R4
      - The top has 14 timing exceptions covering 4,668 endpoints, with no account of which endpoints each one covers. An exception wider than its reason would hide a real path.
      - medium

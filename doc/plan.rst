@@ -13,19 +13,41 @@ Levels
      - Module
      - Instances
      - Cells planned
+     - Cells at synthesis
+     - Cells in the final database
      - Macros
    * - Slice partition, hardened
      - ``aps_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 26,000
+     - 26,000 each
+     - 31,026 each
+     - 36,725 each
      - 4 x ``fakeregfile_128x64``
    * - Top
      - ``aps_top``
      -
      - 15,000
+     - 26,655
+     - 37,971
      - 4 x ``fakeregfile_128x64``, 1 x ``fakeregfile_64x64``
+   * - All
+     -
+     -
+     - 119,000
+     - 150,759
+     - 184,871
+     - 21
 
-The slice is hardened once and placed four times. It is instantiated without a parameter override, so ``UPLINKS``, the number of uplinks weighed per lookup, is set by its default value. The requirements allow 24 to 32 uplinks, and the table row always holds 32.
+The slice is hardened once and placed four times. It is instantiated without a parameter override, so ``UPLINKS``, the number of uplinks weighed per lookup, is set by its default value. The requirements allow 24 to 32 uplinks, and the table row always holds 32. ``UPLINKS`` is 24, the lowest value they accept, because it gives the count nearest the plan: 31,026 cells against 39,890 at 32.
+
+The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` and sorted by kind by ``scripts/cell_kinds.py`` on the synthesized netlists and the final DEFs of the whole run recorded in the run table (the whole run of b4d339b; see the run record Closure: nets over the slices, and the whole run). The design is 1.27 times the plan at synthesis and 1.55 times in its final databases. Neither level was padded or cut to meet the plan. The runs show where the plan falls short:
+
+* The synthesized logic alone exceeds the plan. Logic, flops, clock gates and tie cells come to 140,569 cells across the design before any buffer, 18% over 119,000. The top is furthest over, at 1.78 times its 15,000.
+* Most of the slice is per uplink. The in-flight counters and the weight stage are about 12,160 and 9,050 of its 31,026 cells, measured in synthesis runs outside the flow that kept one of them as a unit.
+* The top's queue-level smoother is larger than the rest of the top together. Kept as a unit, it maps to 16,831 cells with 2,289 flops, and its 224 threshold compares to about 10,500. The register file's four copies of the slice configuration hold 1,108 flops behind 156 clock gates.
+* The back end adds 34,112 cells, 23% of the synthesized design. Hold buffers are the largest part (21,382, 3,660 in each slice and 6,742 at the top), then port and repair buffers (11,487), spares with their tie cells (7,920) and the clock trees (3,093). Placement removes almost every buffer that synthesis put in.
+
+Full scan adds no cells, because each flop is swapped for its scan twin, but it adds 25% to the flop area. The unit figures come from those runs, with the hierarchy kept at the units, which map the slice 26% larger in all than the flat netlist, so they are shares and not exact sizes. The cells that the back end adds were not attributed to units, and no 32-uplink slice was placed.
 
 Slice pipeline
 --------------
@@ -168,7 +190,7 @@ The respin changes metal masks only, so its logic must be placed in the base. Sp
 
 The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, built from a spare NOR2 and INV (two gates per slice) on the existing select net.
 
-The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the status read logic, with its next state ``(flag | report_drop) & ~reset`` from two spare NOR2 and one INV. The read path adds ``status_read & flag`` into bit 3 of the read data through a NAND2 and the existing OR tree's spare input, or an AOI22 where the tree has none, about five gates. Both changes stay far below the 30 spare gates allowed per instance.
+The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the status read logic, with its next state ``(flag | report_drop) & ~clear & reset_n`` from spare NOR2, NAND2 and INV gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on ``status_read``, and its output joins bit 3 of that register's input while the address is 0x01, through an AOI22 or NAND2 and an INV. A first version of the RTL patch joined ``status_read & flag`` to bit 3 directly. The bit was gone before the data left, and the respin testbench's ``drop_seen`` run failed on it. The change takes about twelve gates with the address decode. Both changes stay far below the 30 spare gates allowed per instance.
 
 RTL freeze
 ----------

@@ -141,6 +141,6 @@ First sign-off of the slice's revision B
    figures: ... setup_slack_ns=0.004494 hold_slack_ns=0.004655 ...
    SIGNOFF FAIL aps_slice_respin (not signed off): 28 passed; failed: routing, record
 
-Equivalence with the patched RTL's synthesis and with the patched RTL passes, so the two pin moves are change 1. The frozen check finds no cell added, removed, moved or resized and the layers through M1 unchanged, and the goals on the four cell counts pass. Setup fell from +5.2 ps to +4.5 ps, because ``_26779_`` now drives two more loads. Hold is unchanged at +4.7 ps. The router reported no violation, but sign-off's routing rules find one M2 shape of the rerouted net ``_00305_`` below the minimum area. The cause was not examined. ``record`` fails because the respin has no recorded figures yet, and they are to be recorded only once the run passes.
+Equivalence with the patched RTL's synthesis and with the patched RTL passes, so the two pin moves are change 1. The frozen check finds no cell added, removed, moved or resized and the layers through M1 unchanged, and the goals on the four cell counts pass. Setup fell from +5.2 ps to +4.5 ps, because ``_26779_`` now drives two more loads. Hold is unchanged at +4.7 ps. The router reported no violation, but sign-off's routing rules find one M2 shape of the rerouted net ``_00305_`` below the minimum area. The marker lies where the new route comes down on M3 to input A of ``_57649_`` and lands by a VIA23 on the M2 pad of the base's pin via, which the method keeps. The pad then has no M2 wire of its own and is smaller than M2's minimum area. That reading of the DEF was not confirmed by a fix. ``record`` fails because the respin has no recorded figures yet, and they are to be recorded only once the run passes.
 
 The respin's bench has twelve runs, the most that sign-off takes. Against the base's list, ``slice_zero_total.hex`` replaces the vector file of slice 2 and ``+test=zero_total`` replaces ``+test=random``. ``scripts/respin_bench.sh`` still runs all of the base runs on revision B.

@@ -321,3 +321,39 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 37,244 cells, SLVT 0.8%, drop 1.37%; 1 slew pin open
+   * - top with the cells of band-crossing nets moved and tie cells per load, trial build
+     - top
+     - ECO, sign-off PASS
+     - +10.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 37,971 cells, 0 nets over the slices' band, port skew 21.2 ps
+   * - whole run from a clean checkout of b4d339b
+     - slice
+     - ECO, sign-off PASS
+     - +5.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 36,725 cells, 52.4%, drop 0.318%
+   * - whole run from a clean checkout of b4d339b
+     - top
+     - ECO, sign-off PASS
+     - +10.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 37,971 cells, SLVT 0.7%, drop 1.37%
+   * - respin trial, one spare NAND2 routed metal-only on the signed slice
+     - slice
+     - respin route and GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 4 nets rerouted, 0 other nets changed, XOR through M1 clean
