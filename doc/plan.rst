@@ -188,7 +188,7 @@ Respin provisions
 
 The respin changes metal masks only, so its logic must be placed in the base. Spare cells make up at least 3% of each level's instances, spread so that every cell is within 20 um of one. They are NAND2, NOR2, INV, AOI22, OAI22, XOR2 and scan flops (the kit has no MUX2). Spare flops hang on the nearest ungated ``clk`` leaf and sit on scan chains. All spare inputs are tied through wires above M1.
 
-The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, built from a spare NOR2 and INV (two gates per slice) on the existing select net.
+The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, and the base netlist already holds it: synthesis built ``~(hash_mode | zero_total)`` for the lowest-eligible select, so the change moves the select's other two loads of ``~hash_mode`` onto that net and takes no spare gate (see the run record of the respin trial).
 
 The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the status read logic, with its next state ``(flag | report_drop) & ~clear & reset_n`` from spare NOR2, NAND2 and INV gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on ``status_read``, and its output joins bit 3 of that register's input while the address is 0x01, through an AOI22 or NAND2 and an INV. A first version of the RTL patch joined ``status_read & flag`` to bit 3 directly. The bit was gone before the data left, and the respin testbench's ``drop_seen`` run failed on it. The change takes about twelve gates with the address decode. Both changes stay far below the 30 spare gates allowed per instance.
 

@@ -144,3 +144,69 @@ First sign-off of the slice's revision B
 Equivalence with the patched RTL's synthesis and with the patched RTL passes, so the two pin moves are change 1. The frozen check finds no cell added, removed, moved or resized and the layers through M1 unchanged, and the goals on the four cell counts pass. Setup fell from +5.2 ps to +4.5 ps, because ``_26779_`` now drives two more loads. Hold is unchanged at +4.7 ps. The router reported no violation, but sign-off's routing rules find one M2 shape of the rerouted net ``_00305_`` below the minimum area. The marker lies where the new route comes down on M3 to input A of ``_57649_`` and lands by a VIA23 on the M2 pad of the base's pin via, which the method keeps. The pad then has no M2 wire of its own and is smaller than M2's minimum area. That reading of the DEF was not confirmed by a fix. ``record`` fails because the respin has no recorded figures yet, and they are to be recorded only once the run passes.
 
 The respin's bench has twelve runs, the most that sign-off takes. Against the base's list, ``slice_zero_total.hex`` replaces the vector file of slice 2 and ``+test=zero_total`` replaces ``+test=random``. ``scripts/respin_bench.sh`` still runs all of the base runs on revision B.
+
+Minimum area of the held pin via pads
+-------------------------------------
+
+The M2 pad of VIA12 is 28 by 18 nm (504 nm²), below M2's minimum area of 666 nm². In the base, the router had landed a VIA23 on the pad of ``_57649_/A`` and added its own patch, ``NEW M2 ( 27513 64611 ) RECT ( 0 -9 23 9 )``, which lengthens the pad to 37 nm. That patch belongs to the net's wire, so the respin destroyed it with the rest of the wire and kept only the via. The respin's router then reached the same pad from M3 again, but the pad is now a fixed block pin, and the detailed router neither patches nor reports a polygon that has a fixed edge. So it reported no violation and left the bare pad. Every held pad of a changed net is exposed in the same way wherever the new route lands on it by a via rather than by an M2 wire.
+
+The route step now lengthens each held M2 pad that is below M2's minimum area along its track before routing, so that the pad meets the minimum area by itself. It tries the pad centred on the via first, then lengthened to the right, then to the left, and keeps twice the M2 spacing beyond each moved end, as a new pin via does. The router gets the patched pad as the block pin, so other new wires keep their spacing from it, and the splice writes it into the net as an M2 ``RECT``. After routing, the area of every polygon of the changed nets above M1 is computed with the held pads and the cells' M2 pins, and the step fails on any polygon below its layer's minimum area. On the previous respin database this check finds the one M2 polygon of 504 nm² at ``_57649_/A`` and nothing in the base.
+
+All 25 held pads got the centred patch ( -18 -9 19 9 ), including those that an M2 wire of the new route also reaches. The rebuild (``make respin_slice``) and its checks:
+
+.. code-block:: text
+
+   metal_eco: M2 patch (-18 -9 19 9) on the pin via at (27513 64611) of net _00305_
+   [INFO DRT-0199]   Number of violations = 0.
+   metal_eco: spliced _00305_: 4 pins, 3 pin vias, 0 of them new, 3 M2 patches
+   metal_eco: spliced _26779_: 22 pins, 22 pin vias, 0 of them new, 22 M2 patches
+   metal_eco: nets changed outside the edits: 0
+   gds_xor: PASS, 19 layers through M1 are equal (74 s)
+   count_spares_used: PASS
+
+``signoff run signoff/aps_slice_respin.toml -j 3`` then gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 79 s
+   PASS  lvs          7 of 7 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 172 s
+   FAIL  routing      6 of 7 items passed, 439 s
+           fail pending/*: nothing fails under the pending row aps_slice_respin:routing: remove the row
+   PASS  drc          3 of 3 items passed, 789 s
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.0043 hold_slack_ns=0.004655 ...
+   SIGNOFF FAIL aps_slice_respin (not signed off): 28 passed; failed: routing; open: record; ...
+
+The routing rules found no violation, so the pending row was removed, and ``--only routing`` then passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 210 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Routing rule violations
+     - 1 (Min_Area on M2)
+     - 0
+   * - Router violations
+     - 0
+     - 0
+   * - M2 patches on held pads
+     - 0
+     - 25
+   * - Setup slack
+     - +4.5 ps
+     - +4.3 ps
+   * - Hold slack
+     - +4.7 ps
+     - +4.7 ps
+   * - Layers through M1 equal to the base
+     - 19 of 19
+     - 19 of 19
+
+The 0.2 ps loss of setup slack was not traced to a path. The whole sign-off was not run again after the pending row was removed, so the expected result (SIGNOFF OPEN with only ``record`` open) was not seen. The sign-off DRC deck ran on 36 of the die's 112 windows, and whether those include the patched pads was not checked. The patch placement and the area check were not tried on a pin via that the method places new, or on a pad with no room on either side, where the step stops with an error.

@@ -196,12 +196,13 @@ def pin_rects(iterm, layer):
             for geometry_layer, rect in iterm.getGeometries() if geometry_layer.getName() == layer]
 
 
-def add_cell_obstacles(block, obstacles, window):
-    """Pins and obstructions of the cells in a window, on M2 and V1."""
+def add_cell_obstacles(block, obstacles, windows):
+    """Pins and obstructions of the cells in some windows, on M2 and V1."""
     import odb
     for inst in block.getInsts():
         box = inst.getBBox()
-        if box.xMax() < window[0] or box.xMin() > window[2] or box.yMax() < window[1] or box.yMin() > window[3]:
+        if not any(box.xMax() >= window[0] and box.xMin() <= window[2] and box.yMax() >= window[1]
+                   and box.yMin() <= window[3] for window in windows):
             continue
         for iterm in inst.getITerms():
             owner = iterm.getNet().getName() if iterm.getNet() else f"{inst.getName()}/{iterm.getMTerm().getName()}"
@@ -250,16 +251,100 @@ def place_pin_via(block, tech, iterm, net_name, obstacles):
     return None
 
 
-def add_access_pin(net, tech, x, y, number):
+def pad_patch(tech, x, y, net_name, obstacles):
+    """The M2 pad of a pin via, lengthened along its track to M2's minimum area where it is short of it."""
+    layer = tech.findLayer("M2")
+    pad = [box for box in tech.findVia("VIA12").getBoxes() if box.getTechLayer().getName() == "M2"][0]
+    box = (x + pad.xMin(), y + pad.yMin(), x + pad.xMax(), y + pad.yMax())
+    units = tech.getDbUnitsPerMicron()
+    height = box[3] - box[1]
+    extra = -(-round(layer.getArea() * units * units) // height) - (box[2] - box[0])
+    if extra <= 0:
+        return box
+
+    # Try the pad centred on the via, then lengthened to the right, then to the left. Each moved end
+    # keeps twice the spacing to the next shape in its track, as a new pin via does.
+    spacing = layer.getSpacing()
+    for left in (extra // 2, 0, extra):
+        patch = (box[0] - left, box[1], box[2] + extra - left, box[3])
+        keep_outs = []
+        if patch[0] < box[0]:
+            keep_outs.append((patch[0] - 2 * spacing, box[1] - spacing, box[0], box[3] + spacing))
+        if patch[2] > box[2]:
+            keep_outs.append((box[2], box[1] - spacing, patch[2] + 2 * spacing, box[3] + spacing))
+        if all(obstacles.clear_of("M2", keep_out, (0, 0), net_name) for keep_out in keep_outs):
+            return patch
+    return None
+
+
+def add_access_pin(net, tech, box, number):
     """A block pin on the M2 pad of a pin via, which the router reaches from M2 and above."""
     import odb
-    pad = [box for box in tech.findVia("VIA12").getBoxes() if box.getTechLayer().getName() == "M2"][0]
     bterm = odb.dbBTerm.create(net, f"eco_access_{number}")
     bterm.setIoType("INOUT")
     bterm.setSigType("SIGNAL")
     bpin = odb.dbBPin.create(bterm)
-    odb.dbBox.create(bpin, tech.findLayer("M2"), x + pad.xMin(), y + pad.yMin(), x + pad.xMax(), y + pad.yMax())
+    odb.dbBox.create(bpin, tech.findLayer("M2"), *box)
     bpin.setPlacementStatus("FIRM")
+
+
+def merged_area(rects):
+    """Area of the union of a few rectangles."""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    area = 0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            if any(r[0] <= x1 and x2 <= r[2] and r[1] <= y1 and y2 <= r[3] for r in rects):
+                area += (x2 - x1) * (y2 - y1)
+    return area
+
+
+def small_polygons(block, tech, net):
+    """Polygons of a net's wires, vias, block pins and M2 cell pins above M1 that are below their layer's minimum area.
+    The M1 pad of a pin via lies inside the cell's pin, which stays as it is."""
+    rects = {}
+    for shape in wire_shapes(net, tech):
+        if shape[0] == "rect":
+            rects.setdefault(shape[1], []).append(tuple(shape[2:]))
+        else:
+            for layer, *box in via_boxes(block, tech, shape[1], shape[4], shape[2], shape[3]):
+                rects.setdefault(layer, []).append(tuple(box))
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                rects.setdefault(box.getTechLayer().getName(), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for iterm in net.getITerms():
+        rects.setdefault("M2", []).extend(pin_rects(iterm, "M2"))
+    units = tech.getDbUnitsPerMicron()
+    small = []
+    for name, boxes in rects.items():
+        layer = tech.findLayer(name)
+        if layer.getType() != "ROUTING" or layer.getRoutingLevel() < 2 or not layer.hasArea():
+            continue
+        required = round(layer.getArea() * units * units)
+
+        # Group the rectangles that touch or overlap into polygons
+        group = list(range(len(boxes)))
+
+        def root(i):
+            while group[i] != i:
+                group[i] = group[group[i]]
+                i = group[i]
+            return i
+        for i, a in enumerate(boxes):
+            for j in range(i):
+                b = boxes[j]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    group[root(i)] = root(j)
+        polygons = {}
+        for i, box in enumerate(boxes):
+            polygons.setdefault(root(i), []).append(box)
+        for polygon in polygons.values():
+            area = merged_area(polygon)
+            if area < required:
+                small.append((name, area, required, min(r[0] for r in polygon), min(r[1] for r in polygon)))
+    return small
 
 
 # Step: route the changed nets in a scratch session from the DEF
@@ -339,10 +424,11 @@ def step_route(arguments):
             for layer, *box in via_boxes(block, technology, shape[1], shape[4], shape[2], shape[3]):
                 obstacles.add(layer, box, "pin vias")
     layout = {}
-    number = 0
+    accesses = []
     for name in sorted(changed):
         net = block.findNet(name)
-        entry = {"pins": [], "ports": [bterm.getName() for bterm in net.getBTerms()], "vias": [], "new_vias": []}
+        entry = {"pins": [], "ports": [bterm.getName() for bterm in net.getBTerms()], "vias": [], "new_vias": [],
+                 "patches": []}
         for iterm in list(net.getITerms()):
             key = (iterm.getInst().getName(), iterm.getMTerm().getName())
             entry["pins"].append(list(key))
@@ -353,21 +439,37 @@ def step_route(arguments):
                 continue
             else:
                 box = iterm.getBBox()
-                add_cell_obstacles(block, obstacles, (box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000))
+                add_cell_obstacles(block, obstacles, [(box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000)])
                 point = place_pin_via(block, technology, iterm, name, obstacles)
                 if point is None:
                     fail(f"no room for a via on {key[0]}/{key[1]} inside its M1")
                 points = [point]
                 entry["new_vias"].append(list(point))
                 say(f"new pin via on {key[0]}/{key[1]} at ({point[0]} {point[1]})")
+                for layer, *box in via_boxes(block, technology, "VIA12", True, *point):
+                    obstacles.add(layer, box, "pin vias")
             for x, y in points:
-                add_access_pin(net, technology, x, y, number)
-                number += 1
+                accesses.append((net, x, y))
                 entry["vias"].append([x, y])
             if not has_m2:
                 iterm.disconnect()
         layout[name] = entry
-    say(f"{number} pin vias held for {len(changed)} nets")
+    say(f"{len(accesses)} pin vias held for {len(changed)} nets")
+
+    # Lengthen each held M2 pad that is below M2's minimum area, and give the router the patched pad.
+    # The router treats the pad as a fixed pin shape, and it neither patches nor reports a polygon with
+    # a fixed edge, so a VIA23 that lands on a bare pad would leave it too small.
+    add_cell_obstacles(block, obstacles, [(x - 1000, y - 1000, x + 1000, y + 1000) for _, x, y in accesses])
+    for number, (net, x, y) in enumerate(accesses):
+        box = pad_patch(technology, x, y, net.getName(), obstacles)
+        if box is None:
+            fail(f"no room to lengthen the M2 pad of the pin via at ({x} {y}) of net {net.getName()} to the minimum area")
+        add_access_pin(net, technology, box, number)
+        obstacles.add("M2", box, "pin vias")
+        pad = via_boxes(block, technology, "VIA12", True, x, y)
+        if box not in [tuple(rect) for layer, *rect in pad if layer == "M2"]:
+            layout[net.getName()]["patches"].append([x, y, box[0] - x, box[1] - y, box[2] - x, box[3] - y])
+            say(f"M2 patch ({box[0] - x} {box[1] - y} {box[2] - x} {box[3] - y}) on the pin via at ({x} {y}) of net {net.getName()}")
 
     # Route the changed nets alone, on the base's routing layers
     if not arguments.layers:
@@ -410,6 +512,11 @@ def step_route(arguments):
             else:
                 say(f"the router put {shape[1]} at ({shape[2]} {shape[3]}) on net {name}, outside a pin's M1")
                 problems += 1
+
+        # Check the minimum area of every polygon, since the router skips those with a fixed pin shape
+        for layer, area, required, x, y in small_polygons(block, technology, net):
+            say(f"net {name} has a {layer} polygon at ({x} {y}) of {area} nm2, below the minimum area of {required} nm2")
+            problems += 1
     violations = 0
     if os.path.exists(report):
         with open(report) as handle:
@@ -426,7 +533,7 @@ def step_route(arguments):
     if violations:
         fail(f"{violations} routing violations, see {report}")
     if problems:
-        fail(f"{problems} router shapes on M1 or V1")
+        fail(f"{problems} router shapes on M1 or V1, or polygons below the minimum area")
 
 
 # Step: splice the routed nets into the base DEF
@@ -472,6 +579,7 @@ def patched_entry(name, scratch_entry, layout):
     lines = [f"    - {def_name(name)} " + " ".join(pins) + (attributes.group(0).rstrip() if attributes else "")]
     statements = [routing.group(0)] if routing else []
     statements += [f"NEW M1 ( {x} {y} ) VIA12" for x, y in layout["vias"]]
+    statements += [f"NEW M2 ( {x} {y} ) RECT ( {x1} {y1} {x2} {y2} )" for x, y, x1, y1, x2, y2 in layout.get("patches", [])]
     if statements and not routing:
         statements[0] = "+ ROUTED" + statements[0][3:]
     lines += [f"      {statement}" for statement in statements]
@@ -496,7 +604,8 @@ def step_splice(arguments):
             order.append(key)
         base_nets[key] = patched_entry(name, scratch_nets[key], entry)
         spliced += base_nets[key]
-        say(f"spliced {name}: {len(entry['pins'])} pins, {len(entry['vias'])} pin vias, {len(entry['new_vias'])} of them new")
+        say(f"spliced {name}: {len(entry['pins'])} pins, {len(entry['vias'])} pin vias, {len(entry['new_vias'])} of them new, "
+            f"{len(entry['patches'])} M2 patches")
 
     # Add the vias that the router made for them
     base_vias, match = def_vias(base_head)
