@@ -12,6 +12,19 @@ aps_slice,setup_slack_ns,0.005225
 aps_slice,synth_cells,31026
 aps_slice,timed_endpoints,11294
 aps_slice,wire_length_um,193968
+aps_slice_respin,bench_cycles,6181
+aps_slice_respin,cell_area_um2,4301.89
+aps_slice_respin,core_area_um2,10464
+aps_slice_respin,die_area_um2,10500.3
+aps_slice_respin,excepted_endpoints,0
+aps_slice_respin,exceptions,2
+aps_slice_respin,hold_slack_ns,0.004655
+aps_slice_respin,period_ns,0.833
+aps_slice_respin,power_mw,49.1171
+aps_slice_respin,setup_slack_ns,0.0043
+aps_slice_respin,synth_cells,31150
+aps_slice_respin,timed_endpoints,11294
+aps_slice_respin,wire_length_um,193969
 aps_top,bench_cycles,5543
 aps_top,bench_decisions_per_cycle,4
 aps_top,bench_latency_cycles,9
