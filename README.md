@@ -8,7 +8,7 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 ## Status
 
-**Both levels are signed off.** One `make signoff THREADS=12` from a clean checkout of b4d339b built both levels to GDS with their ECOs, and `signoff run` ended SIGNOFF PASS for `signoff/aps_slice.toml` (SLICE_CHECKS checks) and `signoff/aps_top.toml` (TOP_CHECKS checks). Every one of its STEPS steps passed, the project's own checks included (run record runs/2026-12-24-closure-run.rst). The figures below are from that run unless the row names another.
+**Both levels are signed off.** One `make signoff THREADS=12` from a clean checkout of b4d339b built both levels to GDS with their ECOs, and `signoff run` ended SIGNOFF PASS for `signoff/aps_slice.toml` (28 checks) and `signoff/aps_top.toml` (29 checks). Every one of its 23 steps passed, the project's own checks included (run record runs/2026-12-24-closure-run.rst). The figures below are from that run unless the row names another.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,17 +26,17 @@ The picture is the whole block from the final databases of the whole run (runs/a
 | Outline | frozen at RTL freeze | slice 67.284 x 156.060 um (10,500 um2, goal at most 10,501); top 340.848 x 170.370 um (58,070 um2, goal at most 58,071), 2.0006:1 | same run, sign-off goals and the floorplan check |
 | Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | same run, floorplan check |
 | Top nets over the slices | none longer than the 150 um wire limit | 0 nets with pins on both sides of the slices, 0 routed stretches over 150 um | same run, `scripts/slice_crossings.py` |
-| Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top SPARES_TOP | same run, `make check_spares` |
+| Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top 4.09% (4.31% without taps), 9.0 um | same run, `make check_spares` |
 | Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports, each slice chain with a pipeline register at both ends in the top; the shift simulation passes every chain of both final layouts | same run, `scripts/scan_shift_sim.py` |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.318%; top 1.366% (VDD), 1.301% (VSS) | same run |
 | Power on the workload | - | slice 49.1 mW each; top 257.2 mW with its four slices and 21 SRAMs | same run |
 | DRC, LVS | clean | slice 0 markers, LVS pass; top 0 markers on the deck's 126 sampled windows, LVS pass | same run |
-| Flat timing across the hierarchy | - | FLAT_TIMING | same run, `make flat_timing` |
+| Flat timing across the hierarchy | - | setup +6.4 ps at SS, hold +5.3 ps at FF | same run, `make flat_timing` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels | same run |
 
 RTL freeze was declared at commit ea4ee90 (Implementation plan, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test. Three have been made since, each for timing named in a run record: the master table's `run` became a register of its own (9d58b5a); the smoother's threshold compare flags are registered, so the levels reach the slices four cycles after the depths are sampled (407b78e); and each slice chain passes a pipeline register at each end in the top (8e0dd25).
 
-**The respin (revision B) is not built yet.** Both changes are specified in the interface document (Decision; Registers), their RTL and testbench changes are patches in `eco/`, and `scripts/respin_bench.sh` runs both testbenches on the patched RTL (25 runs pass on revision B; on revision A the four new runs fail as they must). The metal-only routing method was tried on the slice (runs/2026-12-24-respin-trial.rst): only the changed nets were rerouted and every layer through M1 XORs clean. Change 1 on the slice routes that way as two pin moves with no spare gate, but it is not yet proved equivalent or timed. Change 2's netlist edit, the respin's make stages, its sign-off configurations, the hand-off views and release 1.0 are not done.
+**The respin (revision B) is signed off for the slice only.** Both changes are specified in the interface document (Decision; Registers), and their RTL and testbench changes are patches in `eco/`. `scripts/respin_bench.sh` runs both testbenches on the patched RTL: 25 runs pass on revision B, and on revision A the four new runs fail as they must. The metal-only method (`flow/eco/metal_eco.py`) routes only the changed nets against the base's other nets held as fixed shapes (runs/2026-12-24-respin-trial.rst). Change 1 in the slice is two pin moves onto an existing `~(hash_mode | zero_total)` net, with no spare gate. `make respin_slice` builds it, and `signoff run signoff/aps_slice_respin.toml` ends SIGNOFF PASS (29 checks, equivalence with the patched RTL and the frozen layout among them, setup +4.3 ps, hold +4.7 ps). Change 2's netlist edit, the top's respin, the respin's place in `make signoff`, its hand-off views and release 1.0 are not done.
 
 Open items:
 
@@ -61,6 +61,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make eco LEVEL=aps_slice` | A level's timing ECO by threshold swaps on the final database, then its GDS and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make block_image LEVEL=aps_top` | The picture of the whole block from both levels' final DEFs |
 | `make slice_crossings LEVEL=aps_top` | Lists every top net that crosses the slices' band (the route stage writes the same list) |
+| `make respin_slice` | Revision B of the slice: the patched sources, their synthesis and change 1's metal-only route on the base's final slice, checked by the GDS XOR through M1 and the spare count |
 | `scripts/respin_bench.sh` | Both testbenches with the respin's new runs on a patched copy of the RTL (`REVISION=A` for the base) |
 | `make flat_timing` | Setup at SS and hold at FF across the hierarchy from both levels' final netlists and extractions |
 | `make signoff` | Every level to GDS, sign-off of each, then the project's own checks |
