@@ -48,6 +48,8 @@ Hand-off views
    * - Constraints, one mode each
      - ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
 
+Release 1.0 is commit 1303e06: its ``make signoff`` passed every step and each of the four sign-off configurations passed ``signoff run --release``. The checksums of its hand-off views are in the release's run record (runs/2026-12-25-release-1-0.rst). A GDS holds the date it was written, so a rebuild gives the same layout under other checksums.
+
 Use the ``aps_top`` views to integrate the block. The ``aps_slice`` views are those that the top was built and signed off with; the top's GDS already holds the slices' layout. Use one revision's views throughout: revision B's top views were made with revision B's slice views.
 
 Each timing view is written in a session of its own with one corner loaded, from the functional SDC without a driving cell on ``clk``, so that a view carries neither another corner's clock to output nor the driver's delay. The SRAM models are typical-only, so every figure that rests on them is an estimate with a 10% derate.

@@ -366,3 +366,21 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 26 nets rerouted, 0 other nets changed, 13 spare cells used, XOR through M1 clean
+   * - release run, first attempt: clean clone of 0d1ff49, empty build folder
+     - top
+     - respin sign-off FAIL
+     - +9.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - parasitics: ``status_address_n`` open in the extraction, the router's wire ending inside the pin via's pad
+   * - release run of 1303e06 (base stages from the first attempt), ``--release`` on all four configurations
+     - both levels, both revisions
+     - release 1.0, sign-off PASS
+     - +5.2, +10.1; B +4.3, +9.9
+     - 0
+     - +4.7, +6.3; B +4.7, +6.3
+     - 0
+     - 0
+     - 47 of 47 steps pass; see runs/2026-12-25-release-1-0.rst

@@ -8,11 +8,38 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 ## Status
 
-**Both levels are signed off.** One `make signoff THREADS=12` from a clean checkout of b4d339b built both levels to GDS with their ECOs, and `signoff run` ended SIGNOFF PASS for `signoff/aps_slice.toml` (28 checks) and `signoff/aps_top.toml` (29 checks). Every one of its 23 steps passed, the project's own checks included (run record runs/2026-12-24-closure-run.rst). The figures below are from that run unless the row names another.
+**Release 1.0 is made at commit 1303e06.** `make signoff THREADS=12` in a clean clone of 1303e06 passed all 47 of its steps: both levels of the base (revision A) to GDS with their timing ECOs, their sign-off and the project's own checks, then the respin (revision B) of both levels as metal-only ECOs on the base's final databases, their sign-off, the own checks on the respin layouts and the hand-off views. `signoff run --release` then ended SIGNOFF PASS on all four configurations: `signoff/aps_slice.toml` (29 checks), `signoff/aps_top.toml` (30), `signoff/aps_slice_respin.toml` (30) and `signoff/aps_top_respin.toml` (31). The run record is runs/2026-12-25-release-1-0.rst.
+
+The base stages of that run were built from an empty build folder by the same clone's run of 0d1ff49, whose respin top then failed sign-off's parasitics check on one open net; 1303e06 fixes the ECO script, and the run of 1303e06 in the same build folder took the base stages, whose inputs are unchanged, and ran every later step again. A run of 1303e06 from an empty build folder has not been made. Both base levels' final DEFs and netlists of the release run equal, byte for byte, those of the earlier whole run of b4d339b.
+
+| Release 1.0 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top |
+|---|---|---|---|---|
+| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Setup at SS (WNS, ps) | +5.2 | +10.1 | +4.3 | +9.9 |
+| Hold at FF (WNS, ps) | +4.7 | +6.3 | +4.7 | +6.3 |
+| Flat timing across the hierarchy, setup and hold (ps) | - | +6.4, +5.3 | - | +5.6, +5.3 |
+| Power on the workload (mW) | 49.1 | 257.2 with four slices | 49.1 | 257.2 with four slices |
+| Static drop, VDD (limit: slice 1%, top 2%) | 0.318% | 1.366% | 0.318% | 1.366% |
+| Standard cells in the final database | 36,725 | 37,971 | 36,725 | 37,971 |
+| Spare cells used (limit 30), nets rerouted | - | - | 0, 2 | 13 of 1,638, 26 |
+| Layers through M1 against the base GDS | - | - | 19 equal | 19 equal |
+| Scan chains shifted | 4 of 4 | 21 of 21 | 4 of 4 | 21 of 21 |
+
+Open after release 1.0, each with its reason:
+
+- Design review case R1: the ager lowers an entry that a report refreshed a moment earlier. The fix needs a refreshed bit for each of the 8,192 entries and is not built (pending row `ager_refreshed_entries`).
+- The release run is not one run from an empty build folder (above).
+- The top respin's frozen check passes with 15 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
+- The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
+- The other items under Other open items and known weaknesses, below.
+
+### Targets of the requirements
+
+The figures below are from the release run, for revision A unless the row says otherwise; the respin's are in the table above.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps, WNS >= 0 | slice +5.2 ps; top +10.1 ps (sign-off) | whole run of b4d339b |
+| Core clock, setup at SS with OCV | 833 ps, WNS >= 0 | slice +5.2 ps; top +10.1 ps (sign-off) | release run |
 | Hold at FF | >= 0 | slice +4.7 ps; top +6.3 ps (sign-off) | same run |
 | Decisions per cycle, sustained workload | 4 | 4.000 | same run, top bench `+test=workload` |
 | Descriptor to decision | <= 12 cycles | 9 cycles | same run |
@@ -36,21 +63,18 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 RTL freeze was declared at commit ea4ee90 (Implementation plan, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test. Three have been made since, each for timing named in a run record: the master table's `run` became a register of its own (9d58b5a); the smoother's threshold compare flags are registered, so the levels reach the slices four cycles after the depths are sampled (407b78e); and each slice chain passes a pipeline register at each end in the top (8e0dd25).
 
-**The respin (revision B) is signed off at both levels in the working build (the sign-off runs of commit 7c2e13b's files, on the base layouts of the whole run of b4d339b), and release 1.0 is not yet made.** Both changes are specified in the interface document (Decision; Registers); their RTL and testbench changes are patches in `eco/`, and their netlist edits are `eco/change1_slice.edits` and `eco/change2_top.edits`. `scripts/respin_bench.sh` runs both testbenches on the patched RTL: 25 runs pass on revision B, and on revision A the four new runs fail as they must. `flow/eco/metal_eco.py` routes only the changed nets against the base's other nets held as fixed shapes (runs/2026-12-24-respin-trial.rst, runs/2026-12-25-respin-top.rst).
+### The respin (revision B)
 
-- Change 1 in the slice is two pin moves onto an existing `~(hash_mode | zero_total)` net and takes no spare gate. `signoff run signoff/aps_slice_respin.toml --record` ended SIGNOFF PASS (29 checks; setup +4.3 ps, hold +4.7 ps) on the GDS that the top respin reads.
-- Change 2 at the top takes eleven spare gates and two spare flops (13 of 30 allowed) and reroutes 26 nets, all of them the edit's. `signoff run signoff/aps_top_respin.toml` ended SIGNOFF PASS (30 checks; setup +9.9 ps, hold +6.3 ps, power 257.2 mW as in the base, `nets_rerouted` 26), recorded in runs/signoff.csv. Its `[frozen]` table lists 15 nets under `except`: the frozen check counts a new VIA12 as a change of M1, and each of those nets has one (on a spare gate's output, on two drivers that had no load, and two that the router put inside spare XOR2 inputs) whose M1 pad lies inside the pin's own M1. The GDS XOR through M1 is clean, so the M1 mask is unchanged. This is a waiver, and it is written in the configuration with its reason.
-- Flat timing of the respin across the hierarchy (`make flat_timing FLAT_TOP=aps_top_respin FLAT_SLICE=aps_slice_respin`, from both respin sign-offs' extractions): setup +5.6 ps at SS, hold +5.3 ps at FF, against +6.4 and +5.3 for the base.
-- Both respin abstracts equal the base's pin by pin (`scripts/lef_compare.py`), the GDS XOR through M1 is clean at both levels (`scripts/gds_xor.py`), and `metal_eco.py compare` finds no net changed outside the edits.
-- `make handoff` wrote the hand-off views of both levels and revisions in the working build: 11 files for each of the four, with checksums.
-- `make signoff` now builds and signs off the respin of both levels after the base, runs the own checks on both respin layouts and writes the hand-off views (`make handoff`). That whole run has not been made from a clean checkout yet, so release 1.0 (a clean-checkout run in which every step passes, then `signoff run --release` on the four configurations) is open.
+Both changes are specified in the interface document (Decision; Registers); their RTL and testbench changes are patches in `eco/`, and their netlist edits are `eco/change1_slice.edits` and `eco/change2_top.edits`. `scripts/respin_bench.sh` runs both testbenches on the patched RTL: 25 runs pass on revision B, and on revision A the four new runs fail as they must. `flow/eco/metal_eco.py` routes only the changed nets against the base's other nets held as fixed shapes (runs/2026-12-24-respin-trial.rst, runs/2026-12-25-respin-top.rst).
 
-Open items:
+- Change 1 in the slice is two pin moves onto an existing `~(hash_mode | zero_total)` net and takes no spare gate. In the release run `signoff run --release signoff/aps_slice_respin.toml` ended SIGNOFF PASS (30 checks; setup +4.3 ps, hold +4.7 ps) on the GDS that the top respin reads.
+- Change 2 at the top takes eleven spare gates and two spare flops (13 of 30 allowed) and reroutes 26 nets, all of them the edit's. In the release run `signoff run --release signoff/aps_top_respin.toml` ended SIGNOFF PASS (31 checks; setup +9.9 ps, hold +6.3 ps, power 257.2 mW as in the base, `nets_rerouted` 26). Its `[frozen]` table lists 15 nets under `except`: the frozen check counts a new VIA12 as a change of M1, and each of those nets has one (on a spare gate's output, on two drivers that had no load, and two that the router put inside spare XOR2 inputs) whose M1 pad lies inside the pin's own M1. The GDS XOR through M1 is clean, so the M1 mask is unchanged. This is a waiver, and it is written in the configuration with its reason.
+- Flat timing of the respin across the hierarchy (`make flat_timing FLAT_TOP=aps_top_respin FLAT_SLICE=aps_slice_respin`, from both respin sign-offs' extractions, release run): setup +5.6 ps at SS, hold +5.3 ps at FF, against +6.4 and +5.3 for the base.
+- In the release run both respin abstracts equal the base's pin by pin (`scripts/lef_compare.py`), the GDS XOR through M1 is clean at both levels (`scripts/gds_xor.py`), and `metal_eco.py compare` finds no net changed outside the edits.
+- `make handoff`, the last step of `make signoff`, wrote the hand-off views of both levels and revisions in the release run: 11 files for each of the four, with checksums.
 
-- Release 1.0 is not made. The whole `make signoff` with the respin steps has not run from a clean checkout; the respin's figures above come from the working build, on the base layouts of the whole run of b4d339b.
-- The top respin's frozen check passes with 15 nets excepted on M1 (see above); the GDS XOR through M1 is the check that stands for those vias.
-- The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), since the router keeps no corner spacing to fixed special wires (runs/2026-12-25-respin-top.rst).
-- The ager lowers an entry that a report refreshed a moment earlier (design review case R1). The fix needs a refreshed bit for each of the 8,192 entries and is not built.
+### Other open items and known weaknesses
+
 - Two slice mutants survive and cannot be seen at the ports: a table macro's read enable stuck at 1 (it only reads words that no lookup uses) and stage 3's clock-gate enable stuck at 1 (stage 4 samples stage 3 only when its valid bit says so). Two top mutants survive: control mutant 93 in the ager's epoch-end compare, which differs only when `AGE_EPOCH` is lowered to one slot before the epoch in progress, and mutant 11 in the `init_count == 127` term of the registered `run`, which matters only if every slice were ready while the table still initialises, and the core reset rules that out.
 - The timing ECO at both levels is limited to threshold swaps, because the flow's detailed router breaks the wiring of untouched nets when an ECO reroutes a few nets on a routed database (runs/2026-12-24-slice-rebuild.rst). The respin's method holds those nets as fixed shapes instead.
 - The top's drop figure depends on the slice's abstract listing its supply straps as pieces centred on the top's M6 crossings, because sign-off joins a block's current at the middle of each supply pin shape. With whole straps the same layout read 4.9% in an earlier whole run (Implementation plan, Power grid).
