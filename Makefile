@@ -1,7 +1,7 @@
 # Adaptive path selector flow
 
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 12
 LEVEL ?= aps_slice
 PYTHON ?= python3
 
@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .PHONY: help platform FORCE
 
 help:
-	@echo "make synth LEVEL=aps_slice|aps_top [BUILD=build] [THREADS=4]"
+	@echo "make synth LEVEL=aps_slice|aps_top [BUILD=build] [THREADS=12]"
 	@echo "make slvt_share LEVEL=... [SLVT_INPUT=netlist or DEF]"
 
 # Rewrite an input hash only when its content changes, so that a stage
@@ -53,5 +53,7 @@ include flow/pnr.mk
 endif
 -include flow/signoff.mk
 -include flow/respin.mk
+-include flow/revc.mk
+-include flow/release.mk
 
 FORCE:

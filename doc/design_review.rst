@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below is a failing case that was worked through the plan, the fix that the plan now carries, and the test or run that covers it. A second reading of the plan and the requirements gave cases R1 and R2, and reading the routed top gave R3 and R4. They are listed after the first review's findings.
+The architecture plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below is a failing case that was worked through the plan, the fix that the plan now carries, and the test or run that covers it. A second reading of the plan and the requirements gave cases R1 and R2, and reading the routed top gave R3 and R4. They are listed after the first review's findings. Cases C1 to C4 come from a reading of the revision C plan and the released design, and are listed last. In that reading the refreshed-bit function held in every case traced: one row and the paired row one, two and three operations apart, the X read at a write edge, the end of the initialisation, the ager slot, changes of ``AGE_ENABLE`` and ``AGE_EPOCH``, and the core reset.
 
 Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` for the top-level testbench, each with its ``+test`` name) and the flow's own scripts.
 
@@ -122,8 +122,8 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
    * - R1
      - The ager lowers an entry that a report refreshed a moment earlier. With an epoch of 4,096 cycles and a live path reported with quality 1 every 2,048 cycles, the path reads 0 half of the time, and with ``WQ[0]`` = 0 it then gets no traffic although it is never stale.
      - medium
-     - Open. An exact fix needs a refreshed bit for each of the 8,192 entries, and the rows have no spare bit. In flops with their read and clear logic it would more than double the top's own logic. The behaviour is stated in the interface document and tested as specified.
-     - ``top:aging``: a report one to four cycles before the ager's visit of its row ends at quality 14, as specified
+     - Revisions A and B keep the behaviour, which the interface document states for them. In flops, a refreshed bit for each of the 8,192 entries with its read and clear logic would more than double the top's own logic. Revision C fixes it with the bits in a sixth SRAM at the top (Interface, Aging, and Implementation plan, Revision C).
+     - ``top:aging`` in revisions A and B: a report one to four cycles before the ager's visit of its row ends at quality 14, as specified. Revision C's ``top:aging``: the failing case above never reads quality 0, and a report of quality 15 one to four cycles before the visit ends at 15
    * - R2
      - A ring whose every slot carries a request for this block blocks the read data waiting for an empty slot, and every request is retried for ever.
      - serious
@@ -139,3 +139,23 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - medium
      - The implementation plan's Constraints section lists each exception per mode, with the endpoints it covers and why there are that many. None covers more than its reason, so none was narrowed. Every exception keeps its reason in the SDC.
      - endpoint lists from OpenSTA on 8e0dd25's final netlist with each mode's SDC. Sign-off's exceptions check, and its record of excepted endpoints in the run table, show any exception that widens.
+   * - C1
+     - Revision C built by patching in only the aging change compiles the base slice RTL. The top testbench's zero-total case (group 40 of ``top:reports``) then expects uplink 0, while the revision B slice in revision C's layout takes ``entropy[15:0]`` mod 24, so a netlist run with that slice fails there. Change 2's testbench patch is also cut on top of change 1's.
+     - serious
+     - Revision C applies revision B's whole patch series in its order (change 1's RTL and testbench, then change 2's), then the aging change and its testbench. Its design file lists the patched slice RTL.
+     - revision C's testbench runs on RTL and on its netlist with the revision B slice's RTL, ``top:reports`` among them
+   * - C2
+     - Revisions A and B are not assured to rebuild byte for byte. The top respin's route differs with the thread count (a build at 14 threads and the release run at 12 differ in 38 lines of changed nets' wires, and one such difference once failed the parasitics check), and the Makefile defaults to 4 threads. The top's macro script places exactly four table SRAMs and one queue SRAM, and the flow scripts are hashed into revision A's stages, so editing them for revision C reruns A and B.
+     - serious
+     - Revisions A and B run at a pinned 12 threads from unchanged sources. Revision C has its own scripts under ``flow/revc`` and its own make include, outside the base's script hash. The GDS is written without a date from release 1.1 on.
+     - ``make signoff``'s comparison of the hand-off netlists and abstracts of revisions A and B with the checksums of release 1.0, which fails on any difference
+   * - C3
+     - Crossing exceptions copied by register would name synthesis numbers. Three of the 29 endpoints from ``ring_clk`` into ``clk`` exist only as numbered cells (``_44673_`` to ``_44675_``), and about 600 new cells renumber them, so copied names match nothing or other registers and drop their hold checks.
+     - medium
+     - The exceptions name the launching registers by their RTL names in the ring node (``request``, ``request_write``, ``request_address``, ``request_data``) and the ring port (``read_data``, ``acknowledge``, ``core_in_reset``), ``-to`` the other clock, so a crossing from any other register stays timed.
+     - revision C's SDC of each mode, and sign-off's timing of every other crossing between the two clocks
+   * - C4
+     - The issue stage's timing was left out. The word hits are decided at issue from the ager's slot select, and the new macro's read address is one more load on ``issue_group[6:0]``. This path was among the top's worst at placement.
+     - minor
+     - Each hit is computed once as a word hit on the 7-bit address, and the group hit is that word hit ANDed with the equality of bit 7, so the path gains one AND2. The implementation plan names the path (Revision C, Issue stage).
+     - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C

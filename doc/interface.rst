@@ -1,7 +1,7 @@
 Interface
 =========
 
-The adaptive path selector picks one uplink for each packet descriptor that the ingress pipeline presents. Four slices make the decisions, one per port per cycle, and the top logic keeps the master path-quality table, smooths the egress queue depths and carries the register ring. This document gives everything that is seen at the ports and in the registers, with the cycle at which it is seen. You can verify the block from it alone.
+The adaptive path selector picks one uplink for each packet descriptor that the ingress pipeline presents. Four slices make the decisions, one per port per cycle, and the top logic keeps the master path-quality table, smooths the egress queue depths and carries the register ring. This document gives everything that is seen at the ports and in the registers, with the cycle at which it is seen. You can verify the block from it alone. It covers three revisions, which differ only where a section says so (see Revisions).
 
 Cycles are counted on ``clk`` unless a ring cycle is named. "Cycle *c*" means the clock period that ends with rising edge *c*. A value "at the port in cycle *c*" is sampled at the edge that ends cycle *c*. An output "in cycle *c*" is driven by a register during cycle *c*.
 
@@ -183,7 +183,7 @@ The respin (revision B) takes the hash uplink when every weight is zero, with th
      - the lowest *i* with *r* < *s*\ :sub:`i`
      - the lowest *i* with *r* < *s*\ :sub:`i`
 
-With no uplink eligible, *T* is 0 and *h* is not eligible, so both revisions give 0. The in-flight counter of the chosen uplink is charged in both revisions, as for any decision.
+With no uplink eligible, *T* is 0 and *h* is not eligible, so both revisions give 0. The in-flight counter of the chosen uplink is charged in both revisions, as for any decision. Revision C is built with the revision B slice and decides as revision B does.
 
 Every input to the decision is read in the cycle of the stage that uses it:
 
@@ -252,11 +252,54 @@ The merge engine takes arrivals in order. Within an arrival slot 0 is merged bef
 Aging
 -----
 
-The ager lowers every quality of a row by one step toward zero, writes the row and broadcasts it, even if no quality changed. It visits rows 0 to 255 in order once per epoch. An epoch is 16 x max(256, ``AGE_EPOCH``) cycles, so it always leaves room for 256 visits. Every 16th cycle is an ager slot, whatever the report queue holds, so merges use at most 15 cycles in 16. While ``AGE_ENABLE`` is 0 no new epoch starts, and the ager finishes the epoch in progress.
+The ager visits rows 0 to 255 in order once per epoch. A visit lowers qualities of the row by one step toward zero, writes the row and broadcasts it, even if no quality changed. In revisions A and B a visit lowers every quality of the row. In revision C it lowers only the qualities that no merge has written since the row's previous visit (see Exact aging, below).
+
+An epoch is 16 x max(256, ``AGE_EPOCH``) cycles, so it always leaves room for 256 visits. Every 16th cycle is an ager slot, whatever the report queue holds, so merges use at most 15 cycles in 16, and a merge never starts in the cycle of a visit. Two visits are at least 16 cycles apart. The first epoch begins when merges and aging start after the core reset (see Resets). An epoch that begins while ``AGE_ENABLE`` is 0 visits no row, and clearing ``AGE_ENABLE`` lets the epoch in progress finish. Epochs keep their timing while aging is off, so aging resumes with row 0 at the start of the first epoch that begins with ``AGE_ENABLE`` at 1.
 
 Merges and aging share one read-modify-write pipeline and are applied in the order in which they start. An operation that starts while an earlier one on the same row is still in the pipeline sees that one's result. The master table and every slice table therefore equal the result of applying all operations in start order.
 
-Note that aging lowers a quality even when a report refreshed it one cycle earlier (see the design review table). A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within four. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
+Note that in revisions A and B a visit lowers a quality even when a report refreshed it one cycle earlier (see the design review table, case R1). Revision C removes this behaviour.
+
+A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within four. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
+
+Exact aging
+~~~~~~~~~~~
+
+Revision C keeps a refreshed bit for each of the 8,192 entries. The bits are not seen at the ports or in the registers, only in the qualities that the visits leave:
+
+* A merge of (*g*, *u*, *q*) sets the bit of entry (*g*, *u*).
+* A visit of row *g* lowers by one step every quality of the row whose bit is 0, keeps every quality whose bit is 1, and clears all 32 bits of the row. It then writes and broadcasts the row as in revisions A and B.
+* The core reset clears every bit. The bits are written to 0 in the same 128 cycles as the master table's rows.
+
+The bits follow start order as the rows do. A visit therefore lowers entry (*g*, *u*) exactly when no merge of that entry started after the row's previous visit, and keeps its quality otherwise. At the first visit of a row after the core reset, the entries merged since the reset ended are kept and the others are lowered, so a row that no report has reached goes from 8 to 7, as in revisions A and B. Merges set bits while ``AGE_ENABLE`` is 0 as at any other time, so the first visit of a row after aging resumes keeps every entry written since that row's last visit, however long ago, and lowers every other entry by one step only.
+
+The bits of rows *g* and *g* + 128 (*g* < 128) are kept in one memory word. The two rows still behave as any two different rows: a merge on one of them neither protects an entry of the other at its visit nor is changed by that visit.
+
+Operations that start one, two or three cycles apart are in the pipeline together. With a merge of (*g*, *u*, *q*) and a visit, entry (*g*, *u*) ends as follows, and every other entry as if the merge were not there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merge of (*g*, *u*, *q*)
+     - Revisions A and B
+     - Revision C
+   * - 1, 2 or 3 cycles before the visit of row *g*
+     - The visit writes max(0, *q* - 1)
+     - The visit writes *q* and clears the bit
+   * - 4 or more cycles before the visit of row *g*, and after the row's previous visit
+     - The visit writes max(0, *q* - 1)
+     - The visit writes *q* and clears the bit
+   * - 1, 2 or 3 cycles after the visit of row *g*, or later
+     - The merge writes *q* over the visited row. The next visit writes max(0, *q* - 1)
+     - The merge writes *q* over the visited row and sets the bit. The next visit writes *q*
+   * - 1, 2 or 3 cycles before or after the visit of row *g* + 128, or of row *g* - 128 when *g* is 128 or more
+     - The merge writes *q*. The visit of the other row does not change it
+     - The merge writes *q* and sets the bit. The visit of the other row leaves that bit set and ages its own row as if the merge were not there
+   * - Merges of rows *g* and *g* + 128 within three cycles of each other, no visit
+     - Each merge writes its own row
+     - Each merge writes its own row and sets its own bit, so both entries are kept at their rows' next visits
+
+Revision C adds no port and no register. The ager slot, the order of operations, the latency from report to broadcast and the broadcast format are those of revisions A and B.
 
 Queue levels
 ------------
@@ -349,7 +392,7 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
      - ``STATUS``
      - R
      -
-     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY``, bit 2 ``QUEUE_FULL``, bit 3 ``DROP_SEEN`` (revision B only, see below). Bits 15:3 reserved in revision A, bits 15:4 in revision B
+     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY``, bit 2 ``QUEUE_FULL``, bit 3 ``DROP_SEEN`` (revisions B and C, see below). Bits 15:3 reserved in revision A, bits 15:4 in revisions B and C
    * - 0x02
      - ``CONTROL``
      - RW
@@ -413,7 +456,7 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
 
 A write to either half of a counter clears the whole counter. The two halves are read separately and are not a snapshot, so read the high half, the low half and the high half again.
 
-``DROP_SEEN`` (revision B) is a sticky flag. It is set at the end of every cycle in which an arrival finds the report queue full, that is, whenever ``REPORTS_DROPPED`` counts. It stays set until the core reset, or until a write to either half of ``REPORTS_DROPPED``. A ``STATUS`` read returns the flag as it stands in the cycle in which the core side performs the access. Where events meet in one cycle:
+``DROP_SEEN`` (revisions B and C) is a sticky flag. It is set at the end of every cycle in which an arrival finds the report queue full, that is, whenever ``REPORTS_DROPPED`` counts. It stays set until the core reset, or until a write to either half of ``REPORTS_DROPPED``. A ``STATUS`` read returns the flag as it stands in the cycle in which the core side performs the access. Where events meet in one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +653,9 @@ Order where requests meet
    * - Two reports on one row, in one arrival or in consecutive ones
      - Merged in arrival order, slot 0 first. Both rows are broadcast, the later last
    * - Merge and aging of one row in consecutive cycles, either first
-     - Applied in start order, each on the result of the other
+     - Applied in start order, each on the result of the other. In revision C the visit keeps the quality of a merge that started before it (see Aging)
+   * - Merge of row *g* + 128 and aging of row *g*, within three cycles
+     - Independent, as for any two rows. In revision C the two rows share one word of refreshed bits, and neither changes the other's bits (see Aging)
    * - Configuration write and a lookup in flight
      - The lookup uses each register as it is in the cycle given under Decision. A two-register field can be seen half written
    * - Ring write to a slice register and the slice's copy in the top
@@ -621,3 +666,28 @@ Order where requests meet
      - Passed on with ``retry`` set. The ring master resends it
    * - Decisions counted and the counter cleared in one cycle
      - The clear wins
+
+Revisions
+---------
+
+Revision A is the base design. Revision B is a metal-only respin of revision A. Revision C builds the top again with exact aging and uses the revision B slice. The ports, clocks, resets, register addresses, latencies and the broadcast format are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Top
+     - Slices
+     - Differs from revision A
+   * - A
+     - Base
+     - Base
+     - None
+   * - B
+     - Respin of revision A
+     - Respin of revision A
+     - A zero total takes the hash uplink when it is eligible (Decision). ``STATUS`` bit 3 is ``DROP_SEEN`` (Registers)
+   * - C
+     - Built again
+     - Revision B
+     - As revision B, and a visit lowers only the qualities that no merge has written since the row's previous visit (Aging)

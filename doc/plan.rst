@@ -38,6 +38,8 @@ Levels
      - 184,871
      - 21
 
+The table gives revisions A and B, which have the same cells. Revision C adds one SRAM and about 600 cells at the top (see Revision C).
+
 The slice is hardened once and placed four times. It is instantiated without a parameter override, so ``UPLINKS``, the number of uplinks weighed per lookup, is set by its default value. The requirements allow 24 to 32 uplinks, and the table row always holds 32. ``UPLINKS`` is 24, the lowest value they accept, because it gives the count nearest the plan: 31,026 cells against 39,890 at 32.
 
 The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` and sorted by kind by ``scripts/cell_kinds.py`` on the synthesized netlists and the final DEFs of the whole run recorded in the run table (the whole run of b4d339b; see the run record Closure: nets over the slices, and the whole run). The design is 1.27 times the plan at synthesis and 1.55 times in its final databases. Neither level was padded or cut to meet the plan. The runs show where the plan falls short:
@@ -91,15 +93,17 @@ Reports are registered at the ports and written to the report queue, one entry p
    * - Stage
      - Work
    * - M0
-     - Operation chosen (ager slot, or the next queued report) and its row read issued
+     - Operation chosen (ager slot, or the next queued report), its row read issued, and its hits on the operations one, two and three ahead decided
    * - M1
-     - Read data, with forwarding from the operations in M2 and M3, and the row modified
+     - Read data registered. On a hit the row of the operation two ahead (in M3) or three ahead (in M4) is taken instead
    * - M2
-     - Row written to the master table and registered for the broadcast
+     - On a hit the row of the operation one ahead (in M3) replaces the registered row, and the row is modified
    * - M3
-     - Last written row held for forwarding to a read issued at the edge of the write
+     - Row written to the master table and driven to the slices as the broadcast
+   * - M4
+     - Last written row held for a read issued at the edge of the write
 
-The broadcast leaves the top one cycle after M2 and reaches the slices' ports in the next cycle.
+The register loaded at the end of M2 drives both the write and the broadcast, so a row reaches the slices' ports in its M3 cycle. A read issued in the M3 cycle of a write to its row is made at the edge of that write, and the macro returns X for it, so the row held in M4 replaces it.
 
 Clocks and resets
 -----------------
@@ -179,7 +183,7 @@ Each level has one SDC per mode (``func``, ``shift``) under sdc/. Every timing e
      - 2,236
      - The same endpoints. The reset ports are asynchronous to every clock, and sign-off asks for this pair on an asynchronous input.
 
-No exception was narrowed, because none covers more than its reason. The two crossing exceptions name clocks rather than registers, and they cover exactly the registers that launch into the other domain. A new unsynchronized crossing between the two clocks would be covered silently. The endpoint lists above were read for this table, and no automatic check repeats that reading. The ``shift`` count of the reset bound is large because the bypass reaches every register. Those registers keep their setup check at the 10 ns shift period through the bound, and only their hold on the reset path is removed. In scan test the reset ports are driven by the tester and not by the chip.
+No exception was narrowed, because none covers more than its reason. The two crossing exceptions name clocks rather than registers, and they cover exactly the registers that launch into the other domain. A new unsynchronized crossing between the two clocks would be covered silently. Revision C's constraints name the launching registers instead (see Revision C, Constraints). The endpoint lists above were read for this table, and no automatic check repeats that reading. The ``shift`` count of the reset bound is large because the bypass reaches every register. Those registers keep their setup check at the 10 ns shift period through the bound, and only their hold on the reset path is removed. In scan test the reset ports are driven by the tester and not by the chip.
 
 The slice has no timing exception. Its only constraint of that kind is the case analysis on ``scan_en`` in each mode.
 
@@ -196,3 +200,65 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). A third added a pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``), for the setup of slice 3's scan outputs in the ``func`` mode at sign-off; they are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
+
+Revision C
+----------
+
+Revision C lowers at each visit only the qualities that no report has refreshed since the row's previous visit (Interface, Aging), which closes design review case R1. Only the top is built again. The ports, clocks, modes, port budgets, register map and latencies stay as in revisions A and B. The four slices are the hardened revision B slice, reused without a change to its layout, abstract or timing views. The top's RTL carries the sticky drop flag of revision B, and the zero-total rule comes with the reused slice.
+
+Refreshed memory
+~~~~~~~~~~~~~~~~
+
+The 8,192 refreshed bits are held in a sixth ``fakeregfile_128x64`` at the top, so the block contains 22 SRAMs. Row *g* lies in word *g*\ [6:0], in bits 32 x *g*\ [7] + 31 to 32 x *g*\ [7], and uplink *u* of the row is bit 32 x *g*\ [7] + *u*. A word therefore pairs rows *g* and *g* + 128, as the two master table banks do at one address. The macro's read and write addresses are those of the master table (``issue_group[6:0]`` and ``write_group[6:0]``), and the initialisation writes zeros to all 128 words in the same 128 cycles as the master table.
+
+The memory follows the master table's pipeline stage for stage (Top logic). Every operation reads its word in M0 and writes the whole word in M3: a merge with its entry's bit set, and a visit with its row's half cleared. In M2 a visit selects, for each of the 32 uplinks, between the lowered and the kept quality, with the row's half of the refreshed word after forwarding as the select. The select stands after the forwarding mux and beside the existing decrement. Three 64-bit word registers stand beside the master table's three row registers, loaded at the ends of M1, M2 and M3.
+
+The refreshed word is forwarded by its 7-bit word address, not by group. An operation on row *g* + 128 that is one, two or three cycles ahead of an operation on row *g* supplies the word in the same way that the master table supplies a row of the same group: the one ahead in M2, and the two and three ahead in M1. Without this, the later operation would write back the other row's half as it was read before the earlier write, and undo that write. The three-ahead case is a read at the edge of the earlier write, which the macro model returns as X. The macro's bit mask would not remove the forwarding, because the model returns X for a read at the edge of a write to its address whatever the mask. The mask therefore stays all ones, and every write is of the whole word.
+
+Issue stage
+~~~~~~~~~~~
+
+The hits are decided in M0 from ``issue_group``, which the ager's slot select chooses. The path from the ager's ``slot_count`` through ``age_slot`` and the ``issue_group`` select into the hit registers (``read_hit_one_ahead``, ``read_hit_two_ahead`` and ``read_hit_three_ahead``) was among the top's worst at placement in revision A, at +15.9 ps in one of the two placements of its final RTL (see the run record of the top's placed timing). The new macro's read address adds one more load to ``issue_group[6:0]``. Each hit is therefore computed once, as a word hit on the 7-bit address for the refreshed word, and the master table's group hit is that word hit ANDed with the equality of bit 7. The path gains one AND2 and no second comparator. The placed timing of revision C reports this path by name.
+
+Floorplan
+~~~~~~~~~
+
+The top keeps its outline (340.848 x 170.370 um), its pins and its four slice positions, so its abstract must equal revision A's. The sixth macro stands in the east macro column in orientation N, with its pin edge facing the logic column, below the master table bank that stands in that column. The east column's macros start two channel heights below the top row and step down by 34.56 um (the macro height on the 2.16 um grid), so they stand at 112.32 and 77.76 um and the new macro at 43.20 um. Its halo then ends about 39 um above the south strip. The base's macro script assigns the banks by the order of the table macros in a sorted list, so revision C's script must find the sixth macro by its own instance and must not rely on that order.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The new macro gets the same doubled M5 straps at a 1.08 um pitch as the other SRAMs, because the grid script selects every ``fakeregfile_128x64``. It draws 2 mW by the specification plus its Liberty power, about as much as each master table SRAM, so about 8.6 mW more enters the middle of its M4 strips. That is 14% more than the top's own 60.8 mW (the block's 257.2 mW less four slices at 49.1 mW). If all of revision A's 1.366% on VDD scaled with the top's own current, the drop would reach about 1.56%. The macro is read and written for every operation, where each master table macro takes only the operations of its own bank, so its access power can be up to twice theirs. At twice 8.6 mW the same scaling gives about 1.75%. Either figure is within the top's 2.0%. These are estimates, and sign-off's drop analysis of the routed top is the figure that counts.
+
+Cells
+~~~~~
+
+The added logic is about 600 cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. At synthesis revision A's top had 24,885 logic cells without buffers, so revision C's is about 25,500, well under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built again, so revision C also takes up the largest cost of revision A's top, its hold buffers. The final top of revision A holds 6,742 of them. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). Revision C aims at half as many hold buffers, by aligning the slice pins at both corners and by ordering each scan chain by clock tap, and not by adding margin elsewhere.
+
+The alignment at both corners cannot come from the pin timing alone. The slice's view scales its insertion delay by 216/306 from SS to FF and the top's tree scales by about 0.53. The top's median register sits at 658 ps at SS and 349 ps at FF, so a slice pin aligned at both corners must be reached at 352 ps at SS and 133 ps at FF, a ratio of 0.38. The present path, made of the top's buffers, reaches the pins at about 350 ps at SS and 195 ps at FF, a ratio of 0.55. A single timing made of those buffers can at best split the difference, 35 to 40 ps early at SS and as much late at FF. The tree stage must therefore reach the slice pins by a path that scales faster from SS to FF than the top's own tree, or accept the split, and the runs of the tree stage decide which.
+
+Constraints
+~~~~~~~~~~~
+
+The top's SDC is written again for revision C (``sdc/aps_top_revc.func.sdc`` and ``sdc/aps_top_revc.shift.sdc``), with one change of method. Each crossing exception names its launching registers by their RTL names and goes ``-to`` the other clock:
+
+* From ``ring_clk``: ``request``, ``request_write``, ``request_address`` and ``request_data`` in the ring node, 26 registers.
+* From ``clk``: ``read_data``, ``acknowledge`` and ``core_in_reset`` in the ring port, 18 registers.
+
+A crossing from any other register is then timed as a path between the two clocks, and fails. Numbered cells of the netlist are never named, because synthesis renumbers them. Three of the 29 endpoints from ``ring_clk`` in revision A exist only as numbered cells. In revision A these registers reached 18 endpoints in the ``ring_clk`` domain and 29 in the ``clk`` domain, in each mode. Revision C's counts are compared with these, and any difference must be one that the loads of the named registers explain. Every other exception is kept with its reason.
+
+Build and release
+~~~~~~~~~~~~~~~~~
+
+Revisions A and B are built and signed off exactly as in release 1.0. Their sources, patches and scripts do not change, and they run at a pinned 12 threads, because the router's result depends on the thread count. Their hand-off netlists and abstracts must equal the checksums that the release 1.0 record gives, and ``make signoff`` fails on any difference. A release 1.0 GDS carries its write date, so from release 1.1 on the GDS is written without one, and an unchanged layout gives the same bytes.
+
+Revision C has its own flow scripts under ``flow/revc`` and its own make include, ``flow/revc.mk``. Both stand outside the base's script hash, as the respin's do, so editing them reruns nothing of A or B. Revision C is a patch series on a copy of the RTL, testbench and model: revision B's whole series in its order (``eco/change1_zero_total_hash.patch``, ``eco/change1_bench.patch``, ``eco/change2_drop_seen.patch``, ``eco/change2_bench.patch``), then ``eco/revc_aging.patch`` and ``eco/revc_bench.patch``. Its design file (``designs/aps_top_revc.json``) lists the patched slice RTL, so its testbench sees the zero-total rule of the slices that its layout holds. The slices are revision B's, reused with their layout, abstract, timing views and sign-off run.
+
+Its sign-off configuration ``signoff/aps_top_revc.toml`` includes the top's limits and common settings, names the revision B slice as its macro, and has no frozen table, since every layer is new. The project's own checks run on it as on the other tops: the floorplan, the crossings over the slices, the spares (at least 3% of instances, every cell within 20 um of one), the scan shift of every chain, the four-state reset simulation, the SLVT share, and flat timing with the revision B slices.
+
+Release 1.1 is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C, followed by ``signoff run --release`` on all five configurations. Its hand-off views add revision C's.

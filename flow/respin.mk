@@ -105,26 +105,35 @@ respin_scan_sim: | platform
 	    --work $(RESPIN_DIR)/$(LEVEL)/scan_sim --liberty $(SCAN_LIBS) $(SCAN_SIM_ARGS)
 
 # Hand-off views of each level and revision in one folder: GDS, abstract, Liberty at SS, TT and FF,
-# netlist, parasitics of each corner from sign-off's extraction, and the SDC of each mode.
-# Revision A is the base, revision B the respin. Every file must exist: a missing one fails.
+# netlist, parasitics from sign-off's extraction and the SDC of each mode. Revision A is the base,
+# revision B the respin, and revision C the top with exact aging over revision B's slice, whose views
+# are copied into revision C's folder too. Every file must exist: a missing one fails.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_REVC_TOP := $(BUILD)/revc/aps_top
+HANDOFF_REVC_VIEWS := $(foreach corner,SS FF TT,$(HANDOFF_REVC_TOP)/aps_top_$(corner).lib) $(HANDOFF_REVC_TOP)/aps_top.lef
 
+# The kit has one RC corner, so sign-off's SS, TT and FF extractions are the same file and one SPEF
+# is handed off per level. The rule fails if they ever differ, since one file would then be untrue.
 .PHONY: handoff
-handoff: $(RESPIN_TOP_VIEWS)
+handoff: $(RESPIN_TOP_VIEWS) $(HANDOFF_REVC_VIEWS)
 	rm -rf $(HANDOFF_DIR)
-	@set -e; for revision in A B; do for level in aps_slice aps_top; do \
+	@set -e; for revision in A B C; do for level in aps_slice aps_top; do \
 	    if [ $$revision = A ]; then source=$(BUILD)/$$level; signed=$(BUILD)/signoff/$$level; \
-	    else source=$(RESPIN_DIR)/$$level; signed=$(BUILD)/signoff/$${level}_respin; fi; \
+	    elif [ $$revision = B ] || [ $$level = aps_slice ]; then source=$(RESPIN_DIR)/$$level; signed=$(BUILD)/signoff/$${level}_respin; \
+	    else source=$(HANDOFF_REVC_TOP); signed=$(BUILD)/signoff/aps_top_revc; fi; \
+	    if [ $$revision$$level = Caps_top ]; then constraints=sdc/aps_top_revc; else constraints=sdc/$$level; fi; \
 	    target=$(HANDOFF_DIR)/revision_$$revision/$$level; mkdir -p $$target; \
 	    cp $$source/6_final.gds $$target/$$level.gds; \
 	    cp $$source/$$level.lef $$target/$$level.lef; \
-	    for corner in SS TT FF; do \
-	        cp $$source/$${level}_$$corner.lib $$target/$${level}_$$corner.lib; \
-	        cp $$signed/parasitics/$$corner.spef $$target/$${level}_$$corner.spef; \
-	    done; \
+	    for corner in SS TT FF; do cp $$source/$${level}_$$corner.lib $$target/$${level}_$$corner.lib; done; \
 	    cp $$source/6_final.v $$target/$$level.v; \
-	    for mode in func shift; do cp sdc/$$level.$$mode.sdc $$target/$$level.$$mode.sdc; done; \
-	    echo "handoff: revision $$revision $$level: $$(ls $$target | wc -l) files"; \
+	    for corner in TT FF; do \
+	        cmp $$signed/parasitics/SS.spef $$signed/parasitics/$$corner.spef > /dev/null \
+	            || { echo "handoff: FAIL, $$signed/parasitics/$$corner.spef is missing or differs from SS.spef"; exit 1; }; \
+	    done; \
+	    cp $$signed/parasitics/SS.spef $$target/$$level.spef; \
+	    for mode in func shift; do cp $$constraints.$$mode.sdc $$target/$$level.$$mode.sdc; done; \
+	    echo "handoff: revision $$revision $$level: $$(ls $$target | wc -l) files from $$source and $$signed"; \
 	done; done
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: views in $(HANDOFF_DIR), checksums in $(HANDOFF_DIR)/SHA256SUMS"

@@ -1,13 +1,6 @@
-# Sign-off settings of the top that both revisions share: modes, SRAM models, crossings,
-# allowances, inserted scan and supply sources. Each revision's configuration includes this file.
-
-[[mode]]
-name = "func"
-sdc = ["sdc/aps_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/aps_top.shift.sdc"]
+# Sign-off settings of the top that every revision shares: SRAM models, crossings, allowances,
+# inserted scan and supply sources. Each revision's configuration includes this file and names
+# its own modes, since revision C has constraints of its own.
 
 [[macro]]
 name = "fakeregfile_128x64"

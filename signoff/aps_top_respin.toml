@@ -2,6 +2,14 @@ include = ["signoff/aps_top.limits.toml", "signoff/aps_top.common.toml"]
 design = "designs/aps_top_respin.json"
 patience = 4
 
+[[mode]]
+name = "func"
+sdc = ["sdc/aps_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/aps_top.shift.sdc"]
+
 [files]
 synth = "build/respin/aps_top/1_synth.v"
 odb = "build/respin/aps_top/6_final.odb"

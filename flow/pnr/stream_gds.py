@@ -66,5 +66,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"stream_gds: FAIL, {errors} cells have no layout")
 
-result.write(arguments.gds_file)
+# Write no date into the library and structure headers, so that an unchanged layout gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(arguments.gds_file, save_options)
 print(f"stream_gds: wrote {arguments.gds_file} with {result.cells()} cells")

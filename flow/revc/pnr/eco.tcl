@@ -1,0 +1,129 @@
+# Timing ECO on the final database
+
+source flow/revc/pnr/read_views.tcl
+source flow/revc/pnr/corners.tcl
+set start [clock seconds]
+read_corners {SS FF}
+read_db $level_dir/6_final_pre_eco.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set reports $level_dir/reports
+
+# Read sign-off's own extraction when the make rule found it made from this database, else extract with the platform's rules
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    puts "Reading parasitics from $::env(ECO_SPEF_DIR)"
+    read_spef -corner SS $::env(ECO_SPEF_DIR)/SS.spef
+    read_spef -corner FF $::env(ECO_SPEF_DIR)/FF.spef
+} else {
+    puts "Extracting parasitics of the pre-ECO database"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $level_dir/6_eco_pre.spef
+    read_spef -corner SS $level_dir/6_eco_pre.spef
+    read_spef -corner FF $level_dir/6_eco_pre.spef
+}
+
+# Read the SDC on the extracted wires, so that its port budgets take the same register as sign-off
+read_flow_sdc 1
+restore_timing_setup
+report_corner_slack 6_eco_before
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_eco_before_setup.rpt
+
+# Note every cell's master before the repair
+set old_master [dict create]
+foreach inst [$block getInsts] {
+    dict set old_master [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swap threshold flavours only. The kit's R, L and SL cells of one function share their outline and
+# pin shapes, so the routed wires stay as they are and no cell moves. Rerouting resized cells broke
+# the wiring of thousands of untouched nets in this flow's detailed router (pin not visited, then
+# checkConnectivity break), and a full reroute moved setup and hold by up to 27 ps.
+# The global router's netlist callbacks crash a swap when no route was started (signal 11 in
+# GlobalRouter::addDirtyNet), and closing the route destroys the wires of every net on a swapped
+# cell, so this session only chooses the swaps. eco_apply.tcl makes them on the database.
+# The top keeps 10 ps of setup and 6 ps of hold in hand, the margins of its last signed layout,
+# because the respin reroutes nets on this database and is signed off on the same limits.
+set setup_margin [expr {$level eq "aps_top" ? 10 : 5}]
+set hold_margin [expr {$level eq "aps_top" ? 6 : 0}]
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+report_corner_slack 6_eco_setup
+
+# Flavour of a master one step faster or slower, or empty at the end of the range
+proc flavour_step {master direction} {
+    set order {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $base[lindex $order $index]
+}
+
+# Swap the driver of each slew miss one flavour faster
+sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin_name]] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set faster [flavour_step [get_property [get_lib_cells -of_objects $cell] name] faster]
+        if {$faster ne ""} {
+            replace_cell [get_full_name $cell] $faster
+            puts "Slew at $pin_name: [get_full_name $cell] to $faster"
+        }
+    }
+}
+
+# Swap the launching cell of each hold path at FF under the margin one flavour slower where its
+# setup slack leaves 30 ps. The paths are listed first, because a swap frees the path ends that timing returned.
+set hold_misses {}
+foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set launch [get_property $path_end startpoint]
+    if {[get_cells -quiet -of_objects $launch] ne ""} {
+        lappend hold_misses [list [get_full_name $launch] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+foreach miss $hold_misses {
+    lassign $miss launch_name endpoint_name
+    set launch [get_pins $launch_name]
+    set cell [get_cells -of_objects $launch]
+    set slower [flavour_step [get_property [get_lib_cells -of_objects $cell] name] slower]
+    if {$slower ne "" && [get_property $launch slack_max] > 30} {
+        replace_cell [get_full_name $cell] $slower
+        puts "Hold at $endpoint_name: [get_full_name $cell] to $slower"
+    }
+}
+report_corner_slack 6_eco_chosen
+
+# Write each swap, and stop on any change that is more than a flavour swap of the same outline
+set swap_file [open $level_dir/6_eco_swaps.txt w]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_master $name]} {
+        error "repair added cell $name, which the ECO does not allow"
+    }
+    set old [[ord::get_db] findMaster [dict get $old_master $name]]
+    set new [$inst getMaster]
+    if {$old eq $new} {
+        continue
+    }
+    set old_base [regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] {}]
+    set new_base [regsub {_ASAP7_75t_(R|L|SL)$} [$new getName] {}]
+    if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        error "repair changed $name from [$old getName] to [$new getName], which is more than a flavour swap"
+    }
+    puts $swap_file [list $name [$old getName] [$new getName]]
+    incr swapped
+}
+close $swap_file
+puts "Chose $swapped swaps in [format %d [expr {[clock seconds] - $start}]] s"
