@@ -10,15 +10,20 @@ REVC_PATCHES := eco/change1_zero_total_hash.patch eco/change1_bench.patch \
     eco/change2_drop_seen.patch eco/change2_bench.patch eco/revc_aging.patch eco/revc_bench.patch
 REVC_SDC := sdc/aps_top_revc.func.sdc
 REVC_SHIFT_SDC := sdc/aps_top_revc.shift.sdc
-REVC_SCRIPTS := flow/revc.mk flow/platform.tcl $(wildcard flow/revc/pnr/*.tcl flow/revc/scan/*.tcl)
+REVC_LATE_SCRIPTS := $(addprefix flow/revc/pnr/,corners.tcl cts.tcl route.tcl final.tcl eco.tcl eco_apply.tcl abstract.tcl)
+REVC_EARLY_SCRIPTS := flow/platform.tcl $(filter-out $(REVC_LATE_SCRIPTS),$(wildcard flow/revc/pnr/*.tcl flow/revc/scan/*.tcl))
 REVC_TOP_RTL = $(filter-out $(REVC_SRC)/rtl/slice/%,$(addprefix $(REVC_SRC)/,$(shell $(PYTHON) scripts/design_files.py designs/aps_top.json))) \
     $(SLICE_PORTS)
 REVC_SLICE_VIEWS := $(RESPIN_SLICE)/aps_slice.lef $(RESPIN_SLICE)/aps_slice_SS.lib $(RESPIN_SLICE)/aps_slice_FF.lib \
     $(RESPIN_SLICE)/aps_slice_TT.lib
 REVC_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS) $(RESPIN_SLICE)/aps_slice.lef
+# The sixth SRAM and its logic leave the top's cells a minimum feasible density of 0.56 where A had
+# 0.53, and at A's target of 0.60 the placer spread one smoother uplink along the south edge rows.
+# The target keeps A's margin of 0.02 over the density that uses 90% of the free space (0.615).
+REVC_PLACE_DENSITY ?= 0.64
 REVC_ENV = LEVEL=aps_top LEVEL_DIR=$(REVC_TOP) LIB_CACHE=$(LIB_CACHE) SDC=$(REVC_SDC) \
     SLICE_LEF=$(RESPIN_SLICE)/aps_slice.lef SLICE_LIB=$(RESPIN_SLICE)/aps_slice_SS.lib \
-    FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) PLACE_DENSITY=$(PLACE_DENSITY)
+    FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) PLACE_DENSITY=$(REVC_PLACE_DENSITY)
 REVC_VIEWS := $(foreach corner,SS FF TT,$(REVC_TOP)/aps_top_$(corner).lib) $(REVC_TOP)/aps_top.lef
 
 .PHONY: revc_sources revc_synth revc_floorplan revc_place revc_cts revc_route revc_final revc_eco revc_views revc_top
@@ -68,19 +73,39 @@ $(REVC_TOP)/1_synth.v: $(REVC_TOP)/1_synth.inputs | platform
 	$(PYTHON) scripts/slvt_share.py $@ --limit $(SLVT_LIMIT_PCT)
 	$(PYTHON) scripts/cell_count.py $@ $(addprefix --lef ,$(PLATFORM_LEFS)) > $(REVC_TOP)/1_synth.stat
 
-# Each stage is redone when the content of its scripts, constraints or views changes
-$(REVC_TOP)/%.inputs: FORCE
-	$(call write_input_hash,$@,$(REVC_SCRIPTS) $(REVC_SDC) $(REVC_SLICE_VIEWS),$* $(FLOORPLAN_UTIL) $(PLACE_DENSITY) $(THREADS))
+# Each stage is redone when the content of its own scripts, constraints or views changes.
+# The tree stage orders the core chains again by clock leaf, so it starts from the chains of placement.
+REVC_LATE_COMMON := flow/platform.tcl flow/revc/pnr/read_views.tcl flow/revc/pnr/corners.tcl $(REVC_SDC) $(REVC_SLICE_VIEWS)
+
+$(REVC_TOP)/2_floorplan.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_EARLY_SCRIPTS) $(REVC_SLICE_VIEWS),$(FLOORPLAN_UTIL))
+
+$(REVC_TOP)/3_place.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_EARLY_SCRIPTS) $(REVC_SDC) $(REVC_SLICE_VIEWS),$(REVC_PLACE_DENSITY))
+
+$(REVC_TOP)/4_cts.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/cts.tcl,)
+
+$(REVC_TOP)/5_route.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/route.tcl,$(THREADS))
+
+$(REVC_TOP)/6_final.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/final.tcl,)
+
+$(REVC_TOP)/6_eco.inputs: FORCE
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/eco.tcl flow/revc/pnr/eco_apply.tcl,$(THREADS))
 
 $(REVC_TOP)/2_floorplan.odb: $(REVC_TOP)/1_synth.v $(REVC_TOP)/2_floorplan.inputs | platform
 	$(call revc_stage,2_floorplan,flow/revc/pnr/floorplan.tcl,NETLIST=$<)
 
 $(REVC_TOP)/3_place.odb: $(REVC_TOP)/2_floorplan.odb $(REVC_TOP)/3_place.inputs
 	$(call revc_stage,3_place,flow/revc/pnr/place.tcl)
+	cp $(REVC_TOP)/reports/scan_chains.txt $(REVC_TOP)/reports/3_place_scan_chains.txt
 	$(PYTHON_EXE) scripts/layout_image.py $(REVC_TOP)/3_place.def $(REVC_TOP)/3_place.png --small $(REVC_TOP)/3_place_small.png \
 	    $(addprefix --lef ,$(REVC_LEFS))
 
 $(REVC_TOP)/4_cts.odb: $(REVC_TOP)/3_place.odb $(REVC_TOP)/4_cts.inputs
+	cp $(REVC_TOP)/reports/3_place_scan_chains.txt $(REVC_TOP)/reports/scan_chains.txt
 	$(call revc_stage,4_cts,flow/revc/pnr/cts.tcl)
 	$(PYTHON) scripts/slvt_share.py $(REVC_TOP)/4_cts.def --limit $(SLVT_LIMIT_PCT)
 

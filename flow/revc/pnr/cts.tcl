@@ -135,12 +135,13 @@ proc add_clock_buffer {name x y input_net {master BUFx16f_ASAP7_75t_L}} {
 
 # Build the top's trunk by hand, and leave the tree builder only the trees under its taps.
 # On its own it put the root between the slices and ran branches through the channels twice.
-# The slices' insertion delay scales from SS to FF far less than a buffer chain does, so a tree
-# aligned with them at SS reached the slices' flops 55 to 67 ps before them at FF. The branch to the
-# slice pins is built of RVT buffers and the branch to the top's own registers of SLVT buffers,
-# whose delays fall by about 49% and 40% from SS to FF, which narrows that gap.
+# The slices' insertion delay falls less from SS to FF than a buffer chain's, so with the slices
+# aligned at SS their flops came some 55 ps after the top's registers at FF. The branch to the slice
+# pins is built of RVT buffers, whose delay falls by about half from SS to FF, against the LVT
+# buffers of the top's own tree. SLVT there aligned the slices too, but its slower fall at FF
+# lengthened every register's clock at FF, and with it the variation that hold repair answers.
 set slice_feed_buffer BUFx16f_ASAP7_75t_R
-set top_trunk_buffer BUFx16f_ASAP7_75t_SL
+set top_trunk_buffer BUFx16f_ASAP7_75t_L
 if {$level eq "aps_top"} {
     set units [$block getDbUnitsPerMicron]
     set slices {}
@@ -237,8 +238,8 @@ if {$level eq "aps_top"} {
 }
 
 # Build the tree of BUFx12 on M5 wires; the platform's clock wire model is nearly three times M5's resistance
-set clock_buffer [expr {$level eq "aps_top" ? "BUFx12f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_L"}]
-set root_buffer [expr {$level eq "aps_top" ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L"}]
+set clock_buffer BUFx12f_ASAP7_75t_L
+set root_buffer BUFx16f_ASAP7_75t_L
 set tree_options {}
 
 # The tree builder puts clock gates on a macro tree of their own, and at the top it once clustered
@@ -310,8 +311,8 @@ global_connect
 # Even out the taps and the slices at SS with buffers in front of them, because the tree
 # builder's own estimates missed by up to 200 ps on the strips. Each slice pin is aimed
 # ahead of the registers by the max_clock_tree_path of its SS view, and its place at FF is
-# reported from that of its FF view. A slice is padded with RVT buffers and a tap with SLVT ones,
-# for the same reason as the trunk's cells.
+# reported from that of its FF view. A slice is padded with RVT buffers, for the same reason as
+# its branch of the trunk.
 if {$level eq "aps_top"} {
     set view [open $::env(SLICE_LIB)]
     regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] match slice_insertion
@@ -323,7 +324,7 @@ if {$level eq "aps_top"} {
     close $view
     puts [format "Slice insertion delay %.1f ps at SS, %.1f ps at FF" $slice_insertion $slice_insertion_fast]
     set slice_delay_cell BUFx4f_ASAP7_75t_R
-    set tap_delay_cell BUFx4f_ASAP7_75t_SL
+    set tap_delay_cell BUFx4f_ASAP7_75t_L
     set slice_lead [expr {[info exists ::env(SLICE_LEAD_PS)] ? $::env(SLICE_LEAD_PS) : 0.0}]
 
     # map every register clock pin to the tap above it
@@ -447,7 +448,7 @@ if {$level eq "aps_top"} {
         dict set port_clock_pins [get_full_name $pin] $pin
     }
     set port_pins [dict values $port_clock_pins]
-    set delay_cell BUFx4f_ASAP7_75t_SL
+    set delay_cell BUFx4f_ASAP7_75t_L
     puts "Port registers on clk: [llength $port_pins]"
     for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
@@ -479,6 +480,12 @@ if {$level eq "aps_top"} {
     }
 }
 
+# take each core chain leaf by leaf now that the leaves exist
+if {$level eq "aps_top"} {
+    source flow/revc/scan/order_by_leaf.tcl
+    order_chains_by_leaf $level_dir/reports/scan_chains.txt
+}
+
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
@@ -500,6 +507,59 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 10 -verbose
 report_corner_slack 4_cts_setup
+
+# List the endpoints under the hold repair's 15 ps margin at FF by endpoint kind and by the taps of their
+# launching and capturing registers, the measure that the tree's alignment is judged by
+proc report_hold_misses {file tap_of} {
+    set kinds [dict create]
+    set tap_pairs [dict create]
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max 15 -group_path_count 100000 -endpoint_path_count 1] {
+        incr count
+        set end_name [get_full_name [get_property $path_end endpoint]]
+        set start_name [get_full_name [get_property $path_end startpoint]]
+        set end_cell [regsub {/[^/]+$} $end_name {}]
+        set end_pin [regsub {^.*/} $end_name {}]
+        set ref [expr {[llength [get_cells -quiet $end_cell]] ? [get_property [get_cells $end_cell] ref_name] : "port"}]
+        if {$ref eq "aps_slice"} {
+            set kind "slice input"
+        } elseif {[string match fakeregfile* $ref]} {
+            set kind "SRAM input"
+        } elseif {[string match SDF* $ref]} {
+            set kind [expr {$end_pin eq "SI" ? "scan input" : "register data"}]
+        } else {
+            set kind "other ($ref)"
+        }
+        dict incr kinds $kind
+        if {$count == 1} {
+            puts "report_hold_misses: first path from $start_name to $end_name"
+        }
+        set launch_tap [expr {[dict exists $tap_of $start_name] ? [dict get $tap_of $start_name] : "other"}]
+        set capture_clock $end_cell/CLK
+        set capture_tap [expr {[dict exists $tap_of $capture_clock] ? [dict get $tap_of $capture_clock] : ($ref eq "aps_slice" ? $end_cell : "other")}]
+        dict incr tap_pairs "$kind: [expr {$launch_tap eq $capture_tap ? "same tap" : "$launch_tap to $capture_tap"}]"
+    }
+    set report [open $file w]
+    puts $report "$count endpoints under 15 ps of hold slack at FF before repair"
+    dict for {kind number} $kinds {
+        puts $report [format "  %-24s %6d" $kind $number]
+    }
+    puts $report "by launching and capturing tap:"
+    foreach entry [lsort -integer -decreasing -index 1 [lmap {pair number} $tap_pairs {list $pair $number}]] {
+        puts $report [format "  %-60s %6d" {*}$entry]
+    }
+    close $report
+    puts "$count hold misses at FF before repair, listed in $file"
+}
+set tap_of [dict create]
+if {$level eq "aps_top"} {
+    dict for {tap pins} $tap_pins {
+        foreach pin $pins {
+            dict set tap_of [get_full_name $pin] $tap
+        }
+    }
+}
+report_hold_misses $level_dir/reports/4_cts_hold_misses.rpt $tap_of
 
 # Repair hold at both corners, SRAM inputs included (50 ps in their Liberty)
 repair_timing -hold -hold_margin 15 -verbose

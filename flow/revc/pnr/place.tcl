@@ -88,11 +88,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+
+# Let a cell move twice as far as the default to find a site. The sixth SRAM takes rows from the
+# column, and the first legalization left one repair buffer beside the report ports unplaced.
+set legalize_window {1000 200}
+detailed_placement -max_displacement $legalize_window
 # the repair's buffers, legalized out of the band, can land in either strip
 if {$level eq "aps_top"} {
     for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
-        detailed_placement
+        detailed_placement -max_displacement $legalize_window
     }
 }
 optimize_mirroring

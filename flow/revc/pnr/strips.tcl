@@ -77,6 +77,28 @@ proc iterm_side {iterm band} {
     return [list [band_side $x $y $band] $anchored]
 }
 
+# count the pins whose cells have another pin in the column
+proc column_bound {pins band max_pins} {
+    set count 0
+    foreach pin $pins {
+        set inst [$pin getInst]
+        set found 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || ![band_net_considered $net $max_pins]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [lindex [iterm_side $other $band] 0] eq "W"} {
+                    set found 1
+                }
+            }
+        }
+        incr count $found
+    }
+    return $count
+}
+
 # signal nets that the rule looks at: not supply, not a clock net, not a tree of many loads
 proc band_net_considered {net max_pins} {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -103,6 +125,7 @@ proc keep_nets_off_band {{max_pins 16} {max_passes 40}} {
 
     set moved_total 0
     set stuck {}
+    set moved_to [dict create]
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
         # crossing nets among the nets of cells in the strips
         set seen [dict create]
@@ -159,6 +182,13 @@ proc keep_nets_off_band {{max_pins 16} {max_passes 40}} {
                     set keep S
                 } elseif {[llength [dict get $pins S]] > [llength [dict get $pins N]]} {
                     set keep S
+                } elseif {[llength [dict get $pins S]] < [llength [dict get $pins N]]} {
+                    set keep N
+                } elseif {[column_bound [dict get $pins N] $band $max_pins] > [column_bound [dict get $pins S] $band $max_pins]} {
+                    # On a tie, the side whose cells also reach the column leaves, since those go to the
+                    # column's corner. A repeater toward the column that the placer left in the north
+                    # channel otherwise pulled the south strip's repeaters of a slice pin north with it.
+                    set keep S
                 } else {
                     set keep N
                 }
@@ -192,6 +222,12 @@ proc keep_nets_off_band {{max_pins 16} {max_passes 40}} {
                     }
                 }
             }
+            # A cell sent back to the side it left joins nets anchored on both sides, as a repeater
+            # between a slice's south pin and a north register does; it goes to the column instead.
+            if {[dict exists $moved_to $name] && [dict get $moved_to $name] ne $keep} {
+                set to_column 1
+            }
+            dict set moved_to $name $keep
             lassign [$inst getLocation] lx ly
             set x [expr {$to_column ? $corner_x : $lx}]
             set y [expr {$keep eq "N" ? $north_y : $south_y}]

@@ -133,8 +133,9 @@ proc tap_order {insts band} {
     set slice_middle [expr {([$slice_box yMin] + [$slice_box yMax]) / 2}]
     set die_height [[$block getDieArea] yMax]
 
-    # column bands south to north, then the north strips west to east and the south ones back
-    set region_order {column0 column1 column2 column3 north0 north1 north2 north3 south3 south2 south1 south0}
+    # Go from the south strips east to west, up the column, then along the north strips, so that no
+    # link crosses a slice: the repair's buffers on such a wire would stand over the slice.
+    set region_order {south3 south2 south1 south0 column0 column1 column2 column3 north0 north1 north2 north3}
     set members [dict create]
     foreach inst $insts {
         lassign [[$inst findITerm CLK] getAvgXY] found x y
