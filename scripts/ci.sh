@@ -41,6 +41,8 @@ check model python3 -m unittest discover -s model -p 'test_*.py' -v
 # Function checks on RTL and testbenches
 check slice_function signoff_run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants
 check top_function signoff_run signoff/aps_top.toml --only lock,design,bench,coverage,mutants
+check revc_sources make revc_sources BUILD="$build"
+check revc_function signoff_run signoff/aps_top_revc.toml --only design,bench,coverage,mutants
 
 # Slice flow through placement, then its constraints on the placed database
 check slice_place make place LEVEL=aps_slice BUILD="$build" THREADS="$threads"

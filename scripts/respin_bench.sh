@@ -10,9 +10,9 @@ threads=${THREADS:-2}
 run_seconds=${RUN_SECONDS:-60}
 
 case "$revision" in
-    A | B) ;;
+    A | B | C) ;;
     *)
-        echo "respin_bench: REVISION must be A or B" >&2
+        echo "respin_bench: REVISION must be A, B or C" >&2
         exit 2
         ;;
 esac
@@ -26,6 +26,7 @@ done
 # The new runs stay out of the designs' run lists, which sign-off caps at twelve.
 slice_new_runs=("+test=zero_total" "+test=vectors +file=@VECTORS@/slice_zero_total.hex")
 top_new_runs=("+test=drop_seen" "+test=drop_meeting")
+revc_patches=(change1_zero_total_hash.patch change1_bench.patch change2_drop_seen.patch change2_bench.patch revc_aging.patch revc_bench.patch)
 vector_files=(slice_random.hex slice_fallbacks.hex slice_inflight.hex slice_id2.hex slice_zero_total.hex)
 
 passed=0
@@ -72,6 +73,21 @@ make_copy() {
             exit 1
         fi
     done
+}
+
+# Run the reference model's self-checks in a copy
+model_checks() {
+    local copy=$1
+    echo "== model self-checks"
+    if (cd "$copy" && python3 -m unittest discover -s model -p 'test_*.py') >"$copy/model.log" 2>&1; then
+        echo "   pass  model"
+        passed=$((passed + 1))
+    else
+        tail -n 20 "$copy/model.log" | sed 's/^/   /'
+        echo "   FAIL  model; see $copy/model.log"
+        failed=$((failed + 1))
+        failures+=("model")
+    fi
 }
 
 # Write revision B's vector files, which the vector runs then read instead of tests/cases
@@ -141,7 +157,8 @@ build_bench() {
     echo "   built in $((SECONDS - start)) s"
 }
 
-# Run one set of plusargs and print its result, where expect is pass or fail
+# Run one set of plusargs and print its result, where expect is pass, fail, or r1 for a failure
+# in which the slices read quality 0 for the R1 entry
 run_one() {
     local copy=$1
     local design=$2
@@ -188,6 +205,10 @@ run_one() {
         echo "   fails as expected  $design $name ($seconds s), first error:"
         grep -m 1 "ERROR" "$log" | sed 's/^/         /'
         passed=$((passed + 1))
+    elif [ "$expect" = r1 ] && [[ "$verdict" == "BENCH FAIL"* ]] && grep -qE "r1: group .* read quality 0 in [1-9][0-9]* of" "$log"; then
+        echo "   fails as expected, the known R1 behaviour  $design $name ($seconds s):"
+        grep -m 1 -E "r1: group .* read quality 0 in" "$log" | sed 's/^/         /'
+        passed=$((passed + 1))
     else
         echo "   FAIL  $design $name ($seconds s): $verdict, expected $expect; see $log"
         grep -m 5 "ERROR" "$log" | sed 's/^/         /'
@@ -196,14 +217,16 @@ run_one() {
     fi
 }
 
-# Run a design's base runs, on revision B's vector files where the copy has them
+# Run a design's base runs, on revision B's vector files where the copy has them.
+# A third argument names another design file whose run list is taken instead.
 run_base() {
     local copy=$1
     local design=$2
+    local listed=${3:-$2}
     local runs=()
     local plusargs
-    mapfile -t runs < <(cd "$copy" && design_key "$design" plusargs)
-    echo "== $design: ${#runs[@]} base runs"
+    mapfile -t runs < <(cd "$copy" && design_key "$listed" plusargs)
+    echo "== $design: ${#runs[@]} base runs of $listed"
     for plusargs in "${runs[@]}"; do
         if [ -d "$copy/vectors" ]; then
             plusargs=${plusargs//+file=tests\/cases\//+file=@VECTORS@/}
@@ -218,7 +241,11 @@ run_new() {
     local design=$2
     local expect=$3
     shift 3
-    echo "== $design: $# new runs, each expected to $expect"
+    if [ "$expect" = r1 ]; then
+        echo "== $design: $# new runs, each expected to fail as design review case R1 describes"
+    else
+        echo "== $design: $# new runs, each expected to $expect"
+    fi
     for plusargs in "$@"; do
         run_one "$copy" "$design" "$plusargs" "$expect"
     done
@@ -236,16 +263,7 @@ if [ "$revision" = B ]; then
     echo "respin_bench: revision B in $copy"
     make_copy "$copy" "${patches[@]}"
 
-    echo "== model self-checks"
-    if (cd "$copy" && python3 -m unittest discover -s model -p 'test_*.py') >"$copy/model.log" 2>&1; then
-        echo "   pass  model"
-        passed=$((passed + 1))
-    else
-        tail -n 20 "$copy/model.log" | sed 's/^/   /'
-        echo "   FAIL  model; see $copy/model.log"
-        failed=$((failed + 1))
-        failures+=("model")
-    fi
+    model_checks "$copy"
     make_vectors "$copy"
 
     build_bench "$copy" aps_slice
@@ -282,6 +300,37 @@ if [ "$revision" = A ]; then
         build_bench "$copy" aps_top
         run_new "$copy" aps_top fail "${top_runs[@]}"
     fi
+fi
+
+# Revision C: revision B's series and the aging change, then the R1 run on revisions A and B.
+# The R1 run lives in revision C's bench patch, which applies on top of revision B's bench patches
+# whatever the RTL under them, so revisions A and B run it on their own RTL with revision C's bench.
+if [ "$revision" = C ]; then
+    copy=$build/revision_c
+    echo "respin_bench: revision C in $copy"
+    make_copy "$copy" "${revc_patches[@]}"
+
+    model_checks "$copy"
+    make_vectors "$copy"
+
+    build_bench "$copy" aps_slice
+    run_base "$copy" aps_slice
+    run_new "$copy" aps_slice pass "${slice_new_runs[@]}"
+    build_bench "$copy" aps_top
+    run_base "$copy" aps_top aps_top_revc
+    run_new "$copy" aps_top pass "+test=r1"
+
+    copy=$build/revision_b_r1
+    echo "respin_bench: the R1 run on revision B's RTL in $copy"
+    make_copy "$copy" change1_zero_total_hash.patch change1_bench.patch change2_drop_seen.patch change2_bench.patch revc_bench.patch
+    build_bench "$copy" aps_top
+    run_new "$copy" aps_top r1 "+test=r1"
+
+    copy=$build/revision_a_r1
+    echo "respin_bench: the R1 run on revision A's RTL in $copy"
+    make_copy "$copy" change1_bench.patch change2_bench.patch revc_bench.patch
+    build_bench "$copy" aps_top
+    run_new "$copy" aps_top r1 "+test=r1"
 fi
 
 echo
