@@ -123,7 +123,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - The ager lowers an entry that a report refreshed a moment earlier. With an epoch of 4,096 cycles and a live path reported with quality 1 every 2,048 cycles, the path reads 0 half of the time, and with ``WQ[0]`` = 0 it then gets no traffic although it is never stale.
      - medium
      - Revisions A and B keep the behaviour, which the interface document states for them. In flops, a refreshed bit for each of the 8,192 entries with its read and clear logic would more than double the top's own logic. Revision C fixes it with the bits in a sixth SRAM at the top (Interface, Aging, and Implementation plan, Revision C).
-     - ``top:aging`` in revisions A and B: a report one to four cycles before the ager's visit of its row ends at quality 14, as specified. Revision C's ``top:aging``: the failing case above never reads quality 0, and a report of quality 15 one to four cycles before the visit ends at 15
+     - ``top:aging`` in revisions A and B: a report one to four cycles before the ager's visit of its row ends at quality 14, as specified. Revision C's ``top:refresh`` and ``top:r1``: the failing case above reads quality 0 in 0 of 66,576 lookups in revision C and in 30,084 (45.2%) in revisions A and B, which ``REVISION=C scripts/respin_bench.sh`` shows; revision C's ``top:aging`` keeps a report of quality 15 one to four cycles before the visit at 15
    * - R2
      - A ring whose every slot carries a request for this block blocks the read data waiting for an empty slot, and every request is retried for ever.
      - serious
@@ -153,9 +153,9 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - Crossing exceptions copied by register would name synthesis numbers. Three of the 29 endpoints from ``ring_clk`` into ``clk`` exist only as numbered cells (``_44673_`` to ``_44675_``), and about 600 new cells renumber them, so copied names match nothing or other registers and drop their hold checks.
      - medium
      - The exceptions name the launching registers by their RTL names in the ring node (``request``, ``request_write``, ``request_address``, ``request_data``) and the ring port (``read_data``, ``acknowledge``, ``core_in_reset``), ``-to`` the other clock, so a crossing from any other register stays timed.
-     - revision C's SDC of each mode, and sign-off's timing of every other crossing between the two clocks
+     - revision C's SDC of each mode, which stops when it finds other than 26 and 18 launching registers (seen on a netlist with one ``request_data`` register renamed), and sign-off's timing of every other crossing between the two clocks
    * - C4
      - The issue stage's timing was left out. The word hits are decided at issue from the ager's slot select, and the new macro's read address is one more load on ``issue_group[6:0]``. This path was among the top's worst at placement.
      - minor
      - Each hit is computed once as a word hit on the 7-bit address, and the group hit is that word hit ANDed with the equality of bit 7, so the path gains one AND2. The implementation plan names the path (Revision C, Issue stage).
-     - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C
+     - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C: the hit registers place at +0.8 ps (``read_hit_two_ahead``) to +6.9 ps, the word hits at +21.0 ps, while the worst paths (-47.3 ps) are in the smoother

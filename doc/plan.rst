@@ -233,14 +233,23 @@ The new macro gets the same doubled M5 straps at a 1.08 um pitch as the other SR
 Cells
 ~~~~~
 
-The added logic is about 600 cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. At synthesis revision A's top had 24,885 logic cells without buffers, so revision C's is about 25,500, well under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
+The plan gave about 600 added cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. Synthesis of revision C's top gives 26,976 standard cells against revision A's 26,655, and 25,207 logic cells without buffers against 24,885, so the change costs about 770 cells, well under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
+
+Placement
+~~~~~~~~~
+
+The sixth macro takes rows from the logic column, and the top's cells then need a density of at least 0.56 of the free area where revision A needed 0.53 (the placer's own estimate). At revision A's target density of 0.60 the placer spread one smoother uplink along the rows at the south edge, and the top placed at -136.9 ps. Revision C places at a target of 0.64, which keeps revision A's margin of 0.02 over the density that uses 90% of the free area. Its placed WNS is -47.3 ps, 5.3 ps outside the plan's -42 ps, on the smoother's threshold compares. A target of 0.68 placed at -52.9 ps. These runs are in the run record of revision C's top.
 
 Clock tree
 ~~~~~~~~~~
 
 The top's tree is built again, so revision C also takes up the largest cost of revision A's top, its hold buffers. The final top of revision A holds 6,742 of them. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). Revision C aims at half as many hold buffers, by aligning the slice pins at both corners and by ordering each scan chain by clock tap, and not by adding margin elsewhere.
 
-The alignment at both corners cannot come from the pin timing alone. The slice's view scales its insertion delay by 216/306 from SS to FF and the top's tree scales by about 0.53. The top's median register sits at 658 ps at SS and 349 ps at FF, so a slice pin aligned at both corners must be reached at 352 ps at SS and 133 ps at FF, a ratio of 0.38. The present path, made of the top's buffers, reaches the pins at about 350 ps at SS and 195 ps at FF, a ratio of 0.55. A single timing made of those buffers can at best split the difference, 35 to 40 ps early at SS and as much late at FF. The tree stage must therefore reach the slice pins by a path that scales faster from SS to FF than the top's own tree, or accept the split, and the runs of the tree stage decide which.
+The alignment at both corners cannot come from one kind of buffer. The slice's view scales its insertion delay by 177/266 from SS to FF, while the top's LVT tree scales by about 0.53, so a slice aligned at SS is late at FF. Revision C builds the trunk's branch to the slice pins, and the buffers that pad it, of RVT cells, whose delay falls by about half from SS to FF, and keeps the top's own tree in LVT. The slices then stand 23 to 38 ps after the taps' median at FF instead of about 55. An SLVT tree for the top's own registers aligned the slices within 12 ps, but it lengthened every register's clock at FF, and with it the on-chip variation that hold repair answers, so it was dropped.
+
+Ordering the chains by the twelve trunk taps at placement left 2,719 hold buffers on scan inputs in the first tree run (revision A: 2,548), because a link between two leaves of one tap still sees the variation of both branches below the tap, some 20 ps at FF. The tree stage therefore orders each core chain again once the leaves exist: the chain keeps its flops and its two end units, and takes its other flops leaf by leaf, the leaves in the order in which the placed chain first reached them (``flow/revc/scan/order_by_leaf.tcl``). From the first tree run (SLVT tree, chains by tap) to the second (LVT tree, chains by leaf), the endpoints under the repair's margin before repair fell from 3,185 to 1,742, the scan inputs among them from 2,096 to 612, and the hold buffers at the tree from 6,734 to 4,585 (revision A: 6,180).
+
+What remains is mostly the input ports. The queue depths (384 bits) and the reports (64 bits) have a minimum input delay of 0 against the register nearest the mean clock arrival. At FF the late derate on the capturing register's whole clock path, about 38 ps, then comes on top of the uncertainty and the repair margin of 15 ps, and each depth bit takes five or six hold buffers. The counts by kind are in the run record of revision C's top.
 
 Constraints
 ~~~~~~~~~~~

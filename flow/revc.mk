@@ -143,7 +143,8 @@ $(REVC_TOP)/6_final.gds: $(REVC_TOP)/6_eco.done flow/pnr/stream_gds.py $(RESPIN_
 	@tail -1 $(REVC_TOP)/6_final_gds.log
 
 # Timing views of revision C's top from its final database and parasitics, one corner a session,
-# and its abstract, which must equal the base's: C keeps the outline and pins
+# and its abstract, whose pins and header must equal the base's: C keeps the outline and pins,
+# and its obstructions follow its own shapes
 $(REVC_TOP)/aps_top_%.lib: $(REVC_TOP)/6_final.gds $(REVC_SLICE_VIEWS) flow/revc/pnr/abstract.tcl $(REVC_SDC) | platform
 	@echo "revc views: aps_top $*, log in $(REVC_TOP)/4_abstract_$*.log"
 	$(REVC_ENV) CORNER=$* VIEW_SDC=$(REVC_SDC) ABSTRACT_SOURCE=6_final \
@@ -152,7 +153,7 @@ $(REVC_TOP)/aps_top_%.lib: $(REVC_TOP)/6_final.gds $(REVC_SLICE_VIEWS) flow/revc
 $(REVC_TOP)/aps_top.lef: $(REVC_TOP)/aps_top_SS.lib flow/pnr/lef_pin_cutouts.py
 	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(REVC_TOP)/aps_top_bloated.lef $@.new \
 	    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-	$(PYTHON) scripts/lef_compare.py $(BUILD)/aps_top/aps_top.lef $@.new
+	$(PYTHON) scripts/lef_compare.py --new-layout $(BUILD)/aps_top/aps_top.lef $@.new
 	mv $@.new $@
 
 # Scan shift simulation of revision C's final database, on its own chains

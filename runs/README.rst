@@ -384,3 +384,75 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 47 of 47 steps pass; see runs/2026-12-25-release-1-0.rst
+   * - revisions A and B again from an empty build folder at 12 threads, before revision C
+     - both levels, both revisions
+     - sign-off PASS, four configurations
+     - +5.2, +10.1; B +4.3, +9.9
+     - 0
+     - +4.7, +6.3; B +4.7, +6.3
+     - -
+     - 0
+     - netlists and abstracts equal release 1.0's; see runs/2026-12-25-revision-c-top.rst
+   * - revision C top, target density 0.60
+     - top C
+     - placement
+     - -136.9
+     - -1,479
+     - -
+     - -
+     - -
+     - smoother uplink spread along the south rows
+   * - revision C top, target density 0.64 (kept)
+     - top C
+     - placement
+     - -47.3
+     - -980
+     - -
+     - -
+     - -
+     - plan's limit -42 ps
+   * - revision C top, target density 0.68
+     - top C
+     - placement
+     - -52.9
+     - -656
+     - -
+     - -
+     - -
+     - -
+   * - revision C tree 1: SLVT tree, chains by tap
+     - top C
+     - tree
+     - -82.0
+     - -847
+     - +14.4
+     - -
+     - -
+     - 6,734 hold buffers
+   * - revision C tree 2: LVT tree, RVT slice branch, chains by leaf (kept)
+     - top C
+     - tree
+     - -50.2
+     - -237
+     - +12.9
+     - -
+     - -
+     - 4,585 hold buffers
+   * - revision C tree 3: as 2 with leaf clusters of 40 sinks in 60 um (tree stage only)
+     - top C
+     - tree
+     - -26.0
+     - -104
+     - +14.9
+     - -
+     - -
+     - 4,399 hold buffers
+   * - revision C top, route, final, threshold-swap ECO and sign-off (working build)
+     - top C
+     - sign-off PASS
+     - +10.7
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 5,026 hold buffers; flat timing -16.8 ps setup; see runs/2026-12-25-revision-c-top.rst

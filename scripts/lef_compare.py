@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Compare two abstracts of one block, pin by pin: the same pins with the same shapes, and the
 same size, site, obstructions and header. The order of the pins may differ, since a database read
-back from a DEF lists the supply pins first. Exits 1 on any other difference."""
+back from a DEF lists the supply pins first. Exits 1 on any other difference. With --new-layout, for
+a level laid out again on the same outline and pins, the obstructions follow the new layout's own
+shapes: a difference there is reported and does not fail."""
 import re
 import sys
 
@@ -24,9 +26,11 @@ def parts(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: lef_compare.py BASE.lef OTHER.lef")
-    base, other = parts(sys.argv[1]), parts(sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--new-layout"]
+    new_layout = len(arguments) != len(sys.argv) - 1
+    if len(arguments) != 2:
+        sys.exit("usage: lef_compare.py [--new-layout] BASE.lef OTHER.lef")
+    base, other = parts(arguments[0]), parts(arguments[1])
     problems = []
     if base[0] != other[0]:
         problems.append("the header (size, class, site or origin) differs")
@@ -37,14 +41,19 @@ def main():
             problems.append(f"pin {name} is new")
         elif base[1][name] != other[1][name]:
             problems.append(f"pin {name} has other shapes")
-    if base[2] != other[2]:
+    obstructions_same = base[2] == other[2]
+    if not obstructions_same and not new_layout:
         problems.append("the obstructions differ")
     for problem in problems[:20]:
         print(f"lef_compare: {problem}")
     if problems:
-        print(f"lef_compare: FAIL, {len(problems)} differences between {sys.argv[1]} and {sys.argv[2]}")
+        print(f"lef_compare: FAIL, {len(problems)} differences between {arguments[0]} and {arguments[1]}")
         sys.exit(1)
-    print(f"lef_compare: pass, {len(base[1])} pins, obstructions and header the same in {sys.argv[2]}")
+    if obstructions_same:
+        print(f"lef_compare: pass, {len(base[1])} pins, obstructions and header the same in {arguments[1]}")
+    else:
+        print(f"lef_compare: pass, {len(base[1])} pins and header the same in {arguments[1]}; "
+              "its obstructions follow its own layout and differ")
 
 
 if __name__ == "__main__":

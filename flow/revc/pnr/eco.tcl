@@ -85,9 +85,25 @@ foreach line [split $slew_report "\n"] {
 
 # Swap the launching cell of each hold path at FF under the margin one flavour slower where its
 # setup slack leaves 30 ps. The paths are listed first, because a swap frees the path ends that timing returned.
+# A path from an input port takes the first cell on the path that has a slower flavour in its place,
+# usually the port's own buffer, since the hold buffers ahead of it are RVT already.
 set hold_misses {}
 foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
     set launch [get_property $path_end startpoint]
+    if {[llength [get_ports -quiet [get_full_name $launch]]] > 0} {
+        set launch ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"
+                    && [flavour_step [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] slower] ne ""} {
+                set launch $pin
+                break
+            }
+        }
+        if {$launch eq ""} {
+            continue
+        }
+    }
     if {[get_cells -quiet -of_objects $launch] ne ""} {
         lappend hold_misses [list [get_full_name $launch] [get_full_name [get_property $path_end endpoint]]]
     }

@@ -1,0 +1,148 @@
+Revision C top: placement, tree and hold buffers
+================================================
+
+Revision C's top was built from the patched sources (revision B's series, then ``eco/revc_aging.patch``) with the scripts under ``flow/revc`` and the revision B slice's views, in the working build folder, at 12 threads. Revisions A and B were built again in the same folder beforehand, from an empty folder, at 12 threads. Their hand-off netlists and abstracts (the slice's and the top's ``6_final.v`` and LEF, and the respin slice's and top's) equal the checksums of the release 1.0 record, and ``signoff run`` ended SIGNOFF PASS on all four of their configurations (29, 30, 30 and 31 checks; setup +10.1 ps and hold +6.3 ps at the top, as released). The first run of ``signoff/aps_slice_respin.toml`` failed its mutants check when the bench could not start (``prlimit: failed to execute ... Text file busy``) on a machine loaded by three flows; the run again passed all 30 checks.
+
+Placement
+---------
+
+The sixth macro stands at (56.430, 43.200) um in orientation N under bank 1 in the east column. It takes rows from the logic column, and the placer's minimum feasible density rose from 0.53 to 0.56.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target density
+     - Placed WNS at SS (ps)
+     - TNS (ps)
+     - Worst path
+   * - revision A (this build)
+     - 0.60
+     - +16.6
+     - 0
+     - -
+   * - C, first
+     - 0.60
+     - -136.9
+     - -1,479
+     - smoother uplink 29, adder into the threshold compare, spread along the south edge rows
+   * - C
+     - 0.64
+     - -47.3
+     - -980
+     - smoother uplink 6, ``select`` to ``g_threshold[0].u_compare.a``
+   * - C
+     - 0.68
+     - -52.9
+     - -656
+     - smoother threshold compares
+
+At 0.64 the master table's issue-stage hit registers (Implementation plan, Revision C, Issue stage) place at +0.8 ps (``read_hit_two_ahead``), +4.4 ps (one ahead) and +6.9 ps (three ahead), and the word hits at +21.0 ps, from the placed database at SS with ideal clocks.
+
+Revision C keeps 0.64. The placed WNS is 5.3 ps outside the plan's -42 ps, on the smoother's threshold compares, which the issue-stage change of the master table does not touch. It stays open.
+
+Two faults of the scripts showed on the way. At 0.60 one repair buffer beside the report ports could not be legalized within the default window, so revision C's legalization may move a cell up to 1,000 sites and 200 rows. At 0.64 the band rule (``keep_nets_off_band``) moved a repeater of slice 3's ``dec_valid`` between the south strip and the north channel for 40 passes and stopped the stage. A repeater toward the column that the placer had left in the north channel won the rule's tie, so the rule now lets the side whose cells also reach the column leave on a tie, and a cell sent back to the side it left goes to the column's corner.
+
+Tree and hold buffers
+---------------------
+
+The tree stage (``flow/revc/pnr/cts.tcl``) lists the endpoints under the hold repair's 15 ps margin at FF before the repair, by kind and by the taps of their registers (``reports/4_cts_hold_misses.rpt``). ``scripts/hold_buffer_kinds.py`` counts the hold buffers of a database by the kind of endpoint that each delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree run
+     - Endpoints under 15 ps before repair
+     - Hold buffers at the tree
+     - Of them on scan inputs
+   * - revision A, LVT tree, chains snaked at placement
+     - 3,010
+     - 6,180
+     - 2,548
+   * - C 1: SLVT tree for the top's registers, RVT branch to the slices, chains ordered by the twelve taps
+     - 3,185
+     - 6,734
+     - 2,719
+   * - C 2: LVT tree, RVT branch to the slices, chains ordered by clock leaf
+     - 1,742
+     - 4,585
+     - 676
+   * - C 3: as 2, leaf clusters of up to 40 sinks within 60 um (tree stage only)
+     - 1,677
+     - 4,399
+     - 643
+
+Run 1 aligned the slices within 12 ps of the taps' median at FF, but the SLVT tree's delay falls less from SS to FF, so every register's clock at FF came about 45 ps later (taps at 394 to 406 ps after balancing, against a mean of 349 ps with the LVT tree), and the late derate on that longer path needed more hold buffers. In run 2 the slices stand 23 to 38 ps after the taps' median at FF, against about 55 ps in revision A. Ordering by leaf takes each core chain's flops leaf by leaf (2,947 links moved). Run 3 ended the tree stage at -26.0 ps of setup against run 2's -50.2 ps and saved 186 hold buffers. It was not carried to the final layout in this build.
+
+The final layout of revision C is run 2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers by endpoint kind (final database)
+     - Revision A
+     - Revision C
+   * - scan inputs
+     - 2,566
+     - 681
+   * - slice inputs
+     - 126
+     - 115
+   * - register data
+     - 1,030
+     - 1,073
+   * - SRAM inputs
+     - 175
+     - 307
+   * - logic inputs (the buffer drives a gate)
+     - 2,409
+     - 2,684
+   * - shared by several kinds
+     - 436
+     - 166
+   * - total
+     - 6,742
+     - 5,026
+
+Counted from the input ports instead, through their buffers, 2,139 of revision C's hold buffers stand on the 384 queue-depth inputs (revision A: 2,025), 506 on the 384 descriptor inputs of the slices (684), 225 on the 64 report inputs (239) and 128 on the scan inputs (134).
+
+Revision C has 25% fewer hold buffers than revision A, not half. What limits it is the input ports: the queue depths and reports have a minimum input delay of 0 against the register nearest the mean clock arrival, and at FF the late derate on the capturing register's whole clock path (about 38 ps at 350 ps) comes on top of the 8 ps uncertainty and the 15 ps repair margin, so each depth bit takes five or six buffers. Clocking the port registers early would shorten that, but sign-off holds every port register within 41.65 ps of the mean at every corner, and an LVT path early by 30 ps at FF is early by about 55 ps at SS. It was not tried.
+
+Route and final
+---------------
+
+``5_route``: setup -3.5 ps, hold +11.0 ps at the routed stage's estimate, no violation after detailed routing, and no net with a stretch over the slices longer than 150 um. ``6_final`` with extracted parasitics: setup -9.1 ps, hold -1.3 ps, SLVT 1.3%.
+
+The timing ECO's first run stopped on a hold path from the input port ``s2_desc_data[8]``, whose start the swap step took for a cell. In revision C's ECO a path from an input port swaps the first cell on the path that has a slower flavour, the port's own buffer, since the hold buffers ahead of it are RVT already. The ECO then ended at setup +10.7 ps and hold +0.6 ps, with the worst hold paths from the descriptor ports into slice 2 left without a slower flavour.
+
+The abstract's check against revision A's failed on the obstructions alone: they reach 170.159 um at the north edge where revision A's reach 170.123 um, because they follow the top's own shapes. The pins and the header are equal. ``scripts/lef_compare.py --new-layout`` now reports such a difference without failing, for a level laid out again, and still fails on a pin; it was seen to fail on a copy with the shape of ``clk`` changed.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/aps_top_revc.toml`` passed every check but ``record``, since ``runs/signoff.csv`` had no row for it yet. The run with ``--record`` then ended SIGNOFF PASS (29 checks, ``record`` not applicable in that run).
+
+.. code-block:: text
+
+   figures: ... synth_cells=26976 die_area_um2=58070 ... power_mw=266.48 period_ns=0.833
+   setup_slack_ns=0.010728 hold_slack_ns=0.000982 timed_endpoints=25070 exceptions=14 excepted_endpoints=4680
+   SIGNOFF PASS aps_top_revc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop is 1.374% on VDD (revision A: 1.366%), within the top's 2.0% and under the plan's estimate of 1.56% to 1.75%. The project's own checks on the final layout passed: floorplan (37 checks), crossings over the slices (0 routed stretches over 150 um), spares (1,638, 4.13% of instances, worst reach 10.0 um), the scan shift of all 21 chains, the four-state reset simulation of the RTL and of the final netlist with the revision B slices, and the SLVT share (1.4%).
+
+Flat timing across the hierarchy with the revision B slices (``make flat_timing FLAT_TOP=aps_top_revc FLAT_SLICE=aps_slice_respin FLAT_SDC=sdc/aps_top_revc.func.sdc``) fails setup at SS: WNS -16.8 ps, TNS -267.1 ps. Hold at FF is +5.3 ps. The failing paths run from the report inputs (``rpt_data``) into the report queue's ``arrival_entry`` registers through the port buffer and up to eight hold buffers, about 280 ps. In the flat run the input delay counts from a register that arrives at 691.6 ps at SS, with the slices' registers among those that set the mean. Revision A's flat run in the same build passes at +6.4 ps and +5.3 ps. It stays open.
+
+Revisions A and B
+-----------------
+
+``make handoff`` wrote the views of all three revisions, and ``make release_compare`` passed: the eight netlists and abstracts of revisions A and B equal release 1.0's. Their Liberty files are equal too. Their GDS files differ, because release 1.0's carry their write date, and their SPEF files differ in the ``*DATE`` line that sign-off's extraction writes into each. The final DEFs' checksums are in ``build/handoff/final_defs.sha256``:
+
+.. code-block:: text
+
+   36a034862ece118929f9217a18dfcfb316be7b4e9cda60bca750fb0d821472bc  aps_slice/6_final.def
+   11db83f069efd81bd64bb0621eacc7deb04f2f787063f988cac904f1c6ea23ee  aps_top/6_final.def
+   c5c264f919388080fa483e7e8f8e74ecd156368cdfe17855364451bcc73f8bf0  respin/aps_slice/6_final.def
+   f6e6b0986184b06fe206c1c61bf5b443921875af542f2d32b72d76d39bf286df  respin/aps_top/6_final.def
+   29689ced66c0c2f9ac0c322d1fcea1902e9080a92cb724b9839dc42ba26a4803  revc/aps_top/6_final.def
+
+Not run in this build: ``make signoff`` as one run, the release bars (``signoff run --release``), the own checks of revisions A and B other than revision A's flat timing, and flat timing of revision B. Release 1.1 is not made.

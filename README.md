@@ -8,6 +8,8 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 ## Status
 
+**Release 1.0 (commit 1303e06) is the current release. Revision C, exact aging, is built and signed off in the working build folder, and release 1.1 is not made yet.** The figures of revision C are under Revision C below. Release 1.1 must be one `make signoff` from an empty build folder of one commit, which builds and signs off revisions A, B and C, then `signoff run --release` on all five configurations; that run has not been made (pending row `release_1_1`).
+
 **Release 1.0 is made at commit 1303e06.** `make signoff THREADS=12` in a clean clone of 1303e06 passed all 47 of its steps: both levels of the base (revision A) to GDS with their timing ECOs, their sign-off and the project's own checks, then the respin (revision B) of both levels as metal-only ECOs on the base's final databases, their sign-off, the own checks on the respin layouts and the hand-off views. `signoff run --release` then ended SIGNOFF PASS on all four configurations: `signoff/aps_slice.toml` (29 checks), `signoff/aps_top.toml` (30), `signoff/aps_slice_respin.toml` (30) and `signoff/aps_top_respin.toml` (31). The run record is runs/2026-12-25-release-1-0.rst.
 
 The base stages of that run were built from an empty build folder by the same clone's run of 0d1ff49, whose respin top then failed sign-off's parasitics check on one open net; 1303e06 fixes the ECO script, and the run of 1303e06 in the same build folder took the base stages, whose inputs are unchanged, and ran every later step again. A run of 1303e06 from an empty build folder has not been made. Both base levels' final DEFs and netlists of the release run equal, byte for byte, those of the earlier whole run of b4d339b.
@@ -27,8 +29,8 @@ The base stages of that run were built from an empty build folder by the same cl
 
 Open after release 1.0, each with its reason:
 
-- Design review case R1: the ager lowers an entry that a report refreshed a moment earlier. The fix needs a refreshed bit for each of the 8,192 entries and is not built (pending row `ager_refreshed_entries`).
-- The release run is not one run from an empty build folder (above).
+- Design review case R1: in revisions A and B the ager lowers an entry that a report refreshed a moment earlier. Revision C fixes it; A and B keep the behaviour (pending row `ager_refreshed_entries`).
+- The release 1.0 run is not one run from an empty build folder (above). Revisions A and B were since built again from an empty build folder at 12 threads: their hand-off netlists and abstracts equal release 1.0's checksums (Revision C, below).
 - The top respin's frozen check passes with 15 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
 - The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
 - The other items under Other open items and known weaknesses, below.
@@ -73,12 +75,45 @@ Both changes are specified in the interface document (Decision; Registers); thei
 - In the release run both respin abstracts equal the base's pin by pin (`scripts/lef_compare.py`), the GDS XOR through M1 is clean at both levels (`scripts/gds_xor.py`), and `metal_eco.py compare` finds no net changed outside the edits.
 - `make handoff`, the last step of `make signoff`, wrote the hand-off views of both levels and revisions in the release run: 11 files for each of the four, with checksums.
 
+### Revision C
+
+Revision C keeps a refreshed bit for each entry in a sixth SRAM at the top, so a visit lowers only the qualities that no report has written since the row's previous visit (Interface, Aging). Its RTL and testbench are `eco/revc_aging.patch` and `eco/revc_bench.patch` after revision B's series; its flow is `flow/revc.mk` with the scripts under `flow/revc`, outside the base's script hash; its constraints are `sdc/aps_top_revc.*.sdc` and its sign-off configuration `signoff/aps_top_revc.toml`. The slices are revision B's, reused with their layout, abstract, views and sign-off run. The figures below are from the working build folder of this session's run (runs/2026-12-25-revision-c-top.rst); they are not a release run.
+
+| Revision C figure (working build) | Rev. C top | Rev. A top (same build) |
+|---|---|---|
+| `signoff run signoff/aps_top_revc.toml` | SIGNOFF PASS, 29 checks (after one run with `--record` for its row) | SIGNOFF PASS, 30 checks |
+| Setup at SS, hold at FF (WNS, ps) | +10.7, +1.0 | +10.1, +6.3 |
+| Flat timing across the hierarchy, setup and hold (ps) | -16.8 (TNS -267.1), +5.3: fails | +6.4, +5.3 |
+| Power on the workload (mW) | 266.5 with four slices and 22 SRAMs | 257.2 with four slices and 21 SRAMs |
+| Static drop, VDD (limit 2%) | 1.374% | 1.366% |
+| Cells at synthesis, logic without buffers | 26,976, 25,205 | 26,655, 24,883 |
+| Standard cells in the final database | 37,573 | 37,971 |
+| Hold buffers in the final database | 5,026 (681 on scan inputs) | 6,742 (2,566 on scan inputs) |
+| Placed WNS at SS (ps, plan: -42) | -47.3 | +16.6 |
+| SLVT share, spares | 1.4%; 4.13% of instances, worst reach 10.0 um | 0.7%; 4.09%, 9.0 um |
+| Own checks: floorplan, crossings, spares, scan shift of 21 chains, four-state reset (RTL and final netlist), SLVT | pass | pass (release run) |
+| Testbench (12 runs), coverage, mutants | pass; lines 99.69%, branches 98.16%; 30 of 30, 19 of 20 | pass |
+| R1 case (`+test=r1`, `REVISION=C scripts/respin_bench.sh`): lookups that read quality 0 | 0 of 66,576 | 30,084 of 66,576 (45.2%), as in revision B |
+
+<img src="runs/aps_top_revc_route.png" alt="Revision C top, routed" width="600">
+
+The picture is revision C's routed top from its GDS (`scripts/gds_image.py`); the sixth SRAM stands at the south end of the east macro column.
+
+Open for revision C, each with its reason:
+
+- Placed timing: -47.3 ps against the plan's -42 ps, on the smoother's threshold compares (pending row `revc_placed_timing`; three target densities tried).
+- Hold buffers: 5,026 against the aim of half of revision A's 6,742 (pending row `revc_hold_buffers`). Ordering the chains by clock leaf took the scan inputs' share from 2,566 to 681. Most of the rest delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
+- Hold at sign-off is +1.0 ps, positive but under revision A's +6.3 ps (pending row `revc_hold_margin`). The worst paths run from the slices' descriptor ports into slice 2, and the timing ECO, limited to threshold swaps, had no slower flavour left on them.
+- Flat timing across the hierarchy with the revision B slices fails setup at SS: -16.8 ps, TNS -267.1 ps, on report-input paths into the report queue that carry up to eight hold buffers (pending row `revc_flat_timing`). The top's own sign-off passes with +10.7 ps, and revision A's flat run in the same build passes at +6.4 ps.
+- The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout (36 nm higher at the north edge), so `scripts/lef_compare.py --new-layout` checks it.
+
 ### Other open items and known weaknesses
 
 - Two slice mutants survive and cannot be seen at the ports: a table macro's read enable stuck at 1 (it only reads words that no lookup uses) and stage 3's clock-gate enable stuck at 1 (stage 4 samples stage 3 only when its valid bit says so). Two top mutants survive: control mutant 93 in the ager's epoch-end compare, which differs only when `AGE_EPOCH` is lowered to one slot before the epoch in progress, and mutant 11 in the `init_count == 127` term of the registered `run`, which matters only if every slice were ready while the table still initialises, and the core reset rules that out.
 - The timing ECO at both levels is limited to threshold swaps, because the flow's detailed router breaks the wiring of untouched nets when an ECO reroutes a few nets on a routed database (runs/2026-12-24-slice-rebuild.rst). The respin's method holds those nets as fixed shapes instead.
 - The top's drop figure depends on the slice's abstract listing its supply straps as pieces centred on the top's M6 crossings, because sign-off joins a block's current at the middle of each supply pin shape. With whole straps the same layout read 4.9% in an earlier whole run (Implementation plan, Power grid).
-- The crossing exceptions at the top name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints).
+- The crossing exceptions of revisions A and B name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints). Revision C's name the 26 and 18 launching registers, and its constraints stop on a count that differs.
+- Mutants: the official draw passes at both tops, and with `--seed 2` and `--seed 3` revision C's bench catches 24 and 23 of 30, under the bar of 26; every survivor of those draws is in logic that revision B already had.
 - Placed slack of nearly equal netlists moves by 30 to 80 ps: the top's placed margin of about 16 ps rests on one synthesis result.
 
 ## Using the repository
@@ -87,7 +122,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks: model self-checks, testbenches with coverage and mutants, the slice's flow through placement with its constraint and floorplan checks, the top's synthesis and constraint check |
+| `bash .ci/run` | The landing checks: model self-checks, testbenches with coverage and mutants (revision C's too), the slice's flow through placement with its constraint and floorplan checks, the top's synthesis and constraint check |
 | `make synth LEVEL=aps_slice` | Synthesis of one level (`aps_slice` or `aps_top`) into `build/LEVEL/1_synth.v` |
 | `make place LEVEL=aps_slice` | Floorplan, power grid and placement, with a picture of the placed level |
 | `make check_floorplan LEVEL=aps_slice` | Holds the placed level to the floorplan and scan targets |
@@ -97,10 +132,12 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make slice_crossings LEVEL=aps_top` | Lists every top net that crosses the slices' band (the route stage writes the same list) |
 | `make respin_slice` | Revision B of the slice: the patched sources, their synthesis and change 1's metal-only route on the base's final slice, checked by the GDS XOR through M1 and the spare count |
 | `make respin` | Revision B of both levels: the slice as above, its views (abstract compared with the base's), then change 2's metal-only route on the base's final top with the respin slice; `CHANGE1_ONLY=1` builds it with change 1 alone |
-| `make handoff` | The hand-off views of both levels and revisions in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode), with checksums |
-| `scripts/respin_bench.sh` | Both testbenches with the respin's new runs on a patched copy of the RTL (`REVISION=A` for the base) |
+| `make revc_top` | Revision C's top: the patched sources, synthesis, floorplan, placement, tree, route, final stage, timing ECO, GDS and views, each stage its own target (`revc_synth` to `revc_eco`, `revc_views`) |
+| `make handoff` | The hand-off views of every level and revision in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF, SDC per mode), with checksums |
+| `make release_compare` | Revisions A's and B's hand-off netlists and abstracts against release 1.0's checksums (`runs/release-1-0.sha256`); fails on a difference, reports the other views and records the final DEFs' checksums |
+| `scripts/respin_bench.sh` | Both testbenches with the respin's new runs on a patched copy of the RTL (`REVISION=A` for the base, `REVISION=C` for revision C, which also runs the R1 case on A and B) |
 | `make flat_timing` | Setup at SS and hold at FF across the hierarchy from both levels' final netlists and extractions |
-| `make signoff` | Every level to GDS, sign-off of each and the project's own checks, then the same for the respin of both levels, then the hand-off views |
+| `make signoff` | Revisions A, B and C built, signed off and checked, independent steps side by side (`SIGNOFF_JOBS`), A and B at 12 threads; then the hand-off views and the comparison with release 1.0 |
 | `signoff run signoff/aps_slice.toml` | Sign-off of one level |
 
-`build/` is the build folder. Stages rerun when the content of their inputs changes. The documents are in `doc/`: the implementation plan (`doc/plan.rst`), the interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). The respin's RTL and testbench changes are patches in `eco/`. Run records are in `runs/`. The pictures of the routed levels are drawn from their GDS by `scripts/gds_image.py`.
+`build/` is the build folder. Stages rerun when the content of their inputs changes. The documents are in `doc/`: the implementation plan (`doc/plan.rst`), the interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). The RTL and testbench changes of revisions B and C are patches in `eco/`. Run records are in `runs/`. The pictures of the routed levels are drawn from their GDS by `scripts/gds_image.py`.
