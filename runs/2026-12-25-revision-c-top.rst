@@ -145,4 +145,22 @@ Revisions A and B
    f6e6b0986184b06fe206c1c61bf5b443921875af542f2d32b72d76d39bf286df  respin/aps_top/6_final.def
    29689ced66c0c2f9ac0c322d1fcea1902e9080a92cb724b9839dc42ba26a4803  revc/aps_top/6_final.def
 
-Not run in this build: ``make signoff`` as one run, the release bars (``signoff run --release``), the own checks of revisions A and B other than revision A's flat timing, and flat timing of revision B. Release 1.1 is not made.
+``make signoff``
+----------------
+
+``make signoff`` then ran in the same build folder, with every stage up to date, so its build steps passed in a second or two each and every other step ran again. It runs its 59 steps four at a time and took 49 minutes. 58 passed and one failed:
+
+.. code-block:: text
+
+   signoff_slice pass          SIGNOFF PASS aps_slice: 29 passed
+   signoff_top pass            SIGNOFF PASS aps_top: 30 passed
+   signoff_slice_respin pass   SIGNOFF PASS aps_slice_respin: 30 passed
+   signoff_top_respin pass     SIGNOFF PASS aps_top_respin: 31 passed
+   signoff_top_revc pass       SIGNOFF PASS aps_top_revc: 30 passed
+   flat_timing pass            setup +6.4 ps, hold +5.3 ps
+   flat_timing_respin pass     setup +5.6 ps, hold +5.3 ps
+   flat_timing_revc FAIL       setup -16.8 ps, hold +5.3 ps
+   handoff pass, release_compare pass
+   signoff: 58 passed, 1 failed of 59
+
+Not run: ``make signoff`` from an empty build folder, and the release bars (``signoff run --release``). Release 1.1 is not made.
