@@ -120,6 +120,70 @@ foreach miss $hold_misses {
 }
 report_corner_slack 6_eco_chosen
 
+# Input-port and slice-output paths with setup margin for flat timing. The port budgets count from the
+# register that arrives nearest the mean of the level's registers. In flat timing with the slices their
+# registers join that mean, and the reference arrived 28.7 ps later at SS than in the top's own timing
+# (runs/2026-12-25-revision-c-top.rst), so report-input paths that the top passed by 12 ps failed
+# there. A slice output's arc in the slice's timing view was 26.4 ps shorter than the slice's own
+# path in flat timing (dec_valid of u_slice2 at SS), so a decision path that the top passed by 11 ps
+# failed there too. Input-port paths carry the hold buffers of the budgets' minimum delay of 0, and at
+# FF most keep 30 to 40 ps more hold slack than the margin. Each such path under port_setup_margin at SS
+# has its cells swapped one flavour faster, in path order, while the swapped cell's output keeps the
+# hold margin at FF; a first pass takes R to L only, and a second L to SL.
+set port_setup_margin 40
+set port_ends {}
+foreach path_end [find_timing_paths -path_delay max -scenes SS -slack_max $port_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set port_start [get_property $path_end startpoint]
+    if {[llength [get_ports -quiet [get_full_name $port_start]]] == 0
+            && ![[[sta::sta_to_db_inst [$port_start instance]] getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    lappend port_ends [list [get_full_name [get_property $path_end endpoint]] $pins]
+}
+puts "Input-port and slice-output paths under $port_setup_margin ps of setup slack at SS: [llength $port_ends]"
+set port_swaps 0
+set port_short {}
+foreach end $port_ends {
+    lassign $end endpoint_name pins
+    set endpoint [get_pins $endpoint_name]
+    foreach pass {L SL} {
+        foreach pin_name $pins {
+            if {[get_property $endpoint slack_max] >= $port_setup_margin} {
+                break
+            }
+            set pin [get_pins $pin_name]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property [get_lib_cells -of_objects $cell] name]
+            set faster [flavour_step $master faster]
+            if {$faster eq "" || ![string match *_$pass $faster] || [get_property $pin slack_min] < $hold_margin} {
+                continue
+            }
+            replace_cell [get_full_name $cell] $faster
+            if {[get_property $pin slack_min] < $hold_margin} {
+                replace_cell [get_full_name $cell] $master
+                continue
+            }
+            incr port_swaps
+        }
+    }
+    set slack [get_property $endpoint slack_max]
+    if {$slack < $port_setup_margin} {
+        lappend port_short [format "%s %.1f" $endpoint_name $slack]
+    }
+}
+puts "Input-port and slice-output paths: $port_swaps swaps, [llength $port_short] endpoints left under the margin"
+foreach line $port_short {
+    puts "  under the input-port margin: $line ps"
+}
+report_corner_slack 6_eco_ports
+
 # Write each swap, and stop on any change that is more than a flavour swap of the same outline
 set swap_file [open $level_dir/6_eco_swaps.txt w]
 set swapped 0
