@@ -70,7 +70,7 @@ Release 1.0
 
 Release 1.0 is commit 1303e06: its ``make signoff`` passed every step and each of the four sign-off configurations passed ``signoff run --release``. The checksums of its hand-off views are in the release's run record (runs/2026-12-25-release-1-0.rst), and ``runs/release-1-0.sha256`` holds the same lines, extracted from the record by ``make release_reference``.
 
-Revisions A and B must rebuild exactly as released. ``make release_compare``, which ``make signoff`` runs after the hand-off, compares the netlist and abstract of both levels of revisions A and B in ``build/handoff`` with those checksums. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The released views stay the reference. The GDS, Liberty, SPEF and SDC files are compared and reported, but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat. From release 1.1 on the GDS is written without a date, so an unchanged layout gives the same bytes. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder.
+Revisions A and B must rebuild exactly as released. ``make release_compare``, which ``make signoff`` runs after the hand-off, compares the netlist and abstract of both levels of revisions A and B in ``build/handoff`` with those checksums. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The released views stay the reference. The GDS, Liberty, SPEF and SDC files are compared and reported, but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat. From release 1.1 on the GDS is written without a date, so an unchanged layout gives the same bytes. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder. Release 1.1's hand-off checksums, all three revisions, are in ``runs/release-1-1.sha256``, written by ``make release_reference RELEASE_RECORD=runs/2026-12-26-release-1-1.rst RELEASE_REFERENCE=runs/release-1-1.sha256`` from the release 1.1 run record; ``make release_compare`` still compares revisions A and B with release 1.0, whose netlists and abstracts release 1.1 repeats.
 
 Rebuilding each revision
 ------------------------

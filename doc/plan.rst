@@ -270,4 +270,6 @@ Revision C has its own flow scripts under ``flow/revc`` and its own make include
 
 Its sign-off configuration ``signoff/aps_top_revc.toml`` includes the top's limits and common settings, names the revision B slice as its macro, and has no frozen table, since every layer is new. The project's own checks run on it as on the other tops: the floorplan, the crossings over the slices, the spares (at least 3% of instances, every cell within 20 um of one), the scan shift of every chain, the four-state reset simulation, the SLVT share, and flat timing with the revision B slices.
 
+Revision C's timing ECO adds one step to the base's threshold swaps. Every path that starts at an input port or at a slice gets 40 ps of setup margin at SS, because flat timing with the slices counts the port budgets from a reference 28.7 ps later than the top's own timing does, and finds a slice output 26.4 ps later than the slice's timing view gives it (runs/2026-12-25-revision-c-top.rst). The step swaps the cells of those paths one flavour faster, in path order, while each swapped cell keeps the 6 ps hold margin at FF. Like every other swap it moves no cell and changes no wire.
+
 Release 1.1 is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C, followed by ``signoff run --release`` on all five configurations. Its hand-off views add revision C's.

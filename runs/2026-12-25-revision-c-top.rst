@@ -130,7 +130,25 @@ Sign-off and own checks
 
 The static drop is 1.374% on VDD (revision A: 1.366%), within the top's 2.0% and under the plan's estimate of 1.56% to 1.75%. The project's own checks on the final layout passed: floorplan (37 checks), crossings over the slices (0 routed stretches over 150 um), spares (1,638, 4.13% of instances, worst reach 10.0 um), the scan shift of all 21 chains, the four-state reset simulation of the RTL and of the final netlist with the revision B slices, and the SLVT share (1.4%).
 
-Flat timing across the hierarchy with the revision B slices (``make flat_timing FLAT_TOP=aps_top_revc FLAT_SLICE=aps_slice_respin FLAT_SDC=sdc/aps_top_revc.func.sdc``) fails setup at SS: WNS -16.8 ps, TNS -267.1 ps. Hold at FF is +5.3 ps. The failing paths run from the report inputs (``rpt_data``) into the report queue's ``arrival_entry`` registers through the port buffer and up to eight hold buffers, about 280 ps. In the flat run the input delay counts from a register that arrives at 691.6 ps at SS, with the slices' registers among those that set the mean. Revision A's flat run in the same build passes at +6.4 ps and +5.3 ps. It stays open.
+Flat timing across the hierarchy with the revision B slices (``make flat_timing FLAT_TOP=aps_top_revc FLAT_SLICE=aps_slice_respin FLAT_SDC=sdc/aps_top_revc.func.sdc``) fails setup at SS: WNS -16.8 ps, TNS -267.1 ps. Hold at FF is +5.3 ps. The failing paths run from the report inputs (``rpt_data``) into the report queue's ``arrival_entry`` registers through the port buffer and up to eight hold buffers, about 280 ps. In the flat run the input delay counts from a register that arrives at 691.6 ps at SS, with the slices' registers among those that set the mean. Revision A's flat run in the same build passes at +6.4 ps and +5.3 ps. The next section removes the miss.
+
+Margin for flat timing on input-port and slice-output paths
+-----------------------------------------------------------
+
+The flat run's two causes were read from its paths and from the top's own timing of the same paths (one corner loaded, sign-off's layout and extraction):
+
+- Report inputs. The port budgets count from the register that arrives nearest the mean of the level's registers. In the top's own timing that register's late arrival at SS is 662.9 ps; in the flat run, where the slices' registers join the mean, it is 691.6 ps, 28.7 ps later. The top passed ``rpt_data[36]`` into ``arrival_entry[21]`` by 11.9 ps, so the flat run failed it by 16.8 ps. At FF the same path kept +40.4 ps of hold slack through its seven hold buffers, 34 ps more than the ECO's hold margin.
+- Slice outputs. Once the report inputs passed, the flat run failed by 16.3 ps on ``u_slice2/dec_valid`` into ``u_register_file.g_decisions[2].decision_q``, which the top passed by 11.1 ps. The slice's timing view gives the arc from ``clk`` to ``dec_valid`` as 591.2 ps at SS; in the flat run the slice's own register and logic reach the pin 26.4 ps later.
+
+The timing ECO of revision C (``flow/revc/pnr/eco.tcl``) now gives every path that starts at an input port or at a slice 40 ps of setup margin at SS, 10 ps above the larger of the two offsets. After the setup and hold swaps it lists those paths under 40 ps and swaps their cells one flavour faster in path order, R to L in a first pass and L to SL in a second, and undoes any swap that leaves the cell's output under the 6 ps hold margin at FF. No cell moves and no wire changes, as for every other swap. In the working build it found 34 such paths, made 85 swaps (194 in all with the setup and hold swaps) and left none under the margin:
+
+.. code-block:: text
+
+   Input-port and slice-output paths under 40 ps of setup slack at SS: 34
+   Input-port and slice-output paths: 85 swaps, 0 endpoints left under the margin
+   6_eco: setup WNS 10.7 ps TNS 0.0 ps at SS, hold WNS 0.6 ps TNS 0.0 ps at FF
+
+``signoff run signoff/aps_top_revc.toml`` on the new layout: SIGNOFF PASS, 30 checks, setup +10.7 ps, hold +1.0 ps, 266.49 mW, drop 1.374%, SLVT 1.4%. Flat timing with the revision B slices now passes: setup +6.3 ps at SS, on a path inside slice 2, and hold +5.3 ps at FF. The stage's log line after the hold swaps (``6_eco_chosen``) reads a setup WNS of -996.7 ps, which the next report, after a full path search, reads as +10.7 ps, as does the extracted layout; the cause of that one reading was not found.
 
 Revisions A and B
 -----------------

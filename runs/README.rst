@@ -456,3 +456,21 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 5,026 hold buffers; flat timing -16.8 ps setup; see runs/2026-12-25-revision-c-top.rst
+   * - revision C ECO with 40 ps of setup margin on input-port and slice-output paths, sign-off and flat timing (working build)
+     - top C
+     - sign-off PASS
+     - +10.7
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 85 more swaps; flat timing +6.3 ps setup, +5.3 ps hold; see runs/2026-12-25-revision-c-top.rst
+   * - release run of 752090e from an empty build folder, ``--release`` on all five configurations
+     - both levels, revisions A and B; top of revision C
+     - release 1.1, sign-off PASS
+     - +5.2, +10.1; B +4.3, +9.9; C +10.7
+     - 0
+     - +4.7, +6.3; B +4.7, +6.3; C +1.0
+     - 0
+     - 0
+     - 59 of 59 steps pass in 183 minutes; flat timing +6.4, +5.6 and +6.3 ps; see runs/2026-12-26-release-1-1.rst

@@ -62,7 +62,7 @@ def extract(arguments):
         cannot_run(f"the checksum block of {arguments.record} has no line for {', '.join(missing)}")
 
     with open(arguments.out, "w") as handle:
-        handle.write(f"# Release 1.0 hand-off checksums, extracted from the SHA256SUMS block of the run record "
+        handle.write(f"# Release hand-off checksums, extracted from the SHA256SUMS block of the run record "
                      f"{arguments.record} by 'scripts/compare_release.py extract' (make release_reference)\n")
         handle.write("\n".join(entries) + "\n")
     print(f"compare_release: wrote {len(entries)} checksums from {arguments.record} to {arguments.out}")

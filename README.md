@@ -8,36 +8,34 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 ## Status
 
-**Release 1.0 (commit 1303e06) is the current release. Revision C, exact aging, is built and signed off in the working build folder, and release 1.1 is not made yet.** The figures of revision C are under Revision C below. Release 1.1 must be one `make signoff` from an empty build folder of one commit, which builds and signs off revisions A, B and C, then `signoff run --release` on all five configurations; that run has not been made (pending row `release_1_1`).
+**Release 1.1 (commit 752090e) is the current release.** It ships revisions A, B and C. `make signoff` in a clean clone of 752090e, from an empty build folder, ran its 59 steps in 183 minutes, and every step passed: revision A's two levels to GDS with their timing ECOs, their sign-off and the project's own checks; revision B's respin of both levels as metal-only ECOs on A's final databases, with its sign-off and checks; revision C's top, built again on revision B's slice, with its sign-off and checks; then the hand-off views of all three and the comparison of A and B with release 1.0. `signoff run --release` then ended SIGNOFF PASS on all five configurations: `signoff/aps_slice.toml` (29 checks), `signoff/aps_top.toml` (30), `signoff/aps_slice_respin.toml` (30), `signoff/aps_top_respin.toml` (31) and `signoff/aps_top_revc.toml` (30). Revisions A and B's hand-off netlists and abstracts equal release 1.0's, and every final DEF of the run equals the working build's. The run record is runs/2026-12-26-release-1-1.rst.
 
-**Release 1.0 is made at commit 1303e06.** `make signoff THREADS=12` in a clean clone of 1303e06 passed all 47 of its steps: both levels of the base (revision A) to GDS with their timing ECOs, their sign-off and the project's own checks, then the respin (revision B) of both levels as metal-only ECOs on the base's final databases, their sign-off, the own checks on the respin layouts and the hand-off views. `signoff run --release` then ended SIGNOFF PASS on all four configurations: `signoff/aps_slice.toml` (29 checks), `signoff/aps_top.toml` (30), `signoff/aps_slice_respin.toml` (30) and `signoff/aps_top_respin.toml` (31). The run record is runs/2026-12-25-release-1-0.rst.
+Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
 
-The base stages of that run were built from an empty build folder by the same clone's run of 0d1ff49, whose respin top then failed sign-off's parasitics check on one open net; 1303e06 fixes the ECO script, and the run of 1303e06 in the same build folder took the base stages, whose inputs are unchanged, and ran every later step again. A run of 1303e06 from an empty build folder has not been made. Both base levels' final DEFs and netlists of the release run equal, byte for byte, those of the earlier whole run of b4d339b.
+| Release 1.1 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
+|---|---|---|---|---|---|
+| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| Setup at SS (WNS, ps) | +5.2 | +10.1 | +4.3 | +9.9 | +10.7 |
+| Hold at FF (WNS, ps) | +4.7 | +6.3 | +4.7 | +6.3 | +1.0 |
+| Flat timing across the hierarchy, setup and hold (ps) | - | +6.4, +5.3 | - | +5.6, +5.3 | +6.3, +5.3 |
+| Power on the workload (mW) | 49.1 | 257.2 with four slices | 49.1 | 257.2 with four slices | 266.5 with four slices |
+| Static drop, VDD (limit: slice 1%, top 2%) | 0.318% | 1.366% | 0.318% | 1.366% | 1.374% |
+| Standard cells in the final database | 36,725 | 37,971 | 36,725 | 37,971 | 37,573 |
+| Spare cells used (limit 30), nets rerouted | - | - | 0, 2 | 13 of 1,638, 26 | - |
+| Layers through M1 against the base GDS | - | - | 19 equal | 19 equal | - |
+| Scan chains shifted | 4 of 4 | 21 of 21 | 4 of 4 | 21 of 21 | 21 of 21 |
 
-| Release 1.0 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top |
-|---|---|---|---|---|
-| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Setup at SS (WNS, ps) | +5.2 | +10.1 | +4.3 | +9.9 |
-| Hold at FF (WNS, ps) | +4.7 | +6.3 | +4.7 | +6.3 |
-| Flat timing across the hierarchy, setup and hold (ps) | - | +6.4, +5.3 | - | +5.6, +5.3 |
-| Power on the workload (mW) | 49.1 | 257.2 with four slices | 49.1 | 257.2 with four slices |
-| Static drop, VDD (limit: slice 1%, top 2%) | 0.318% | 1.366% | 0.318% | 1.366% |
-| Standard cells in the final database | 36,725 | 37,971 | 36,725 | 37,971 |
-| Spare cells used (limit 30), nets rerouted | - | - | 0, 2 | 13 of 1,638, 26 |
-| Layers through M1 against the base GDS | - | - | 19 equal | 19 equal |
-| Scan chains shifted | 4 of 4 | 21 of 21 | 4 of 4 | 21 of 21 |
-
-Open after release 1.0, each with its reason:
+Open after release 1.1, each with its reason:
 
 - Design review case R1: in revisions A and B the ager lowers an entry that a report refreshed a moment earlier. Revision C fixes it; A and B keep the behaviour (pending row `ager_refreshed_entries`).
-- The release 1.0 run is not one run from an empty build folder (above). Revisions A and B were since built again from an empty build folder at 12 threads: their hand-off netlists and abstracts equal release 1.0's checksums (Revision C, below).
+- Revision C's placed timing, hold buffers and hold margin miss the aims of its plan (Revision C, below; pending rows `revc_placed_timing`, `revc_hold_buffers`, `revc_hold_margin`).
 - The top respin's frozen check passes with 15 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
 - The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
 - The other items under Other open items and known weaknesses, below.
 
 ### Targets of the requirements
 
-The figures below are from the release run, for revision A unless the row says otherwise; the respin's are in the table above.
+The figures below are from the release 1.1 run, for revision A unless the row says otherwise (they equal release 1.0's, since A's layouts are the same); revisions B and C's are in the table above.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,21 +75,21 @@ Both changes are specified in the interface document (Decision; Registers); thei
 
 ### Revision C
 
-Revision C keeps a refreshed bit for each entry in a sixth SRAM at the top, so a visit lowers only the qualities that no report has written since the row's previous visit (Interface, Aging). Its RTL and testbench are `eco/revc_aging.patch` and `eco/revc_bench.patch` after revision B's series; its flow is `flow/revc.mk` with the scripts under `flow/revc`, outside the base's script hash; its constraints are `sdc/aps_top_revc.*.sdc` and its sign-off configuration `signoff/aps_top_revc.toml`. The slices are revision B's, reused with their layout, abstract, views and sign-off run. The figures below are from the working build folder (runs/2026-12-25-revision-c-top.rst); they are not a release run. In that folder, with every stage already built, `make signoff` ran its 59 steps, four at a time, in 49 minutes: 58 passed, among them all five sign-offs (SIGNOFF PASS) and the comparison of revisions A and B with release 1.0, and one failed, revision C's flat timing (below).
+Revision C keeps a refreshed bit for each entry in a sixth SRAM at the top, so a visit lowers only the qualities that no report has written since the row's previous visit (Interface, Aging). Its RTL and testbench are `eco/revc_aging.patch` and `eco/revc_bench.patch` after revision B's series; its flow is `flow/revc.mk` with the scripts under `flow/revc`, outside the base's script hash; its constraints are `sdc/aps_top_revc.*.sdc` and its sign-off configuration `signoff/aps_top_revc.toml`. The slices are revision B's, reused with their layout, abstract, views and sign-off run. The figures below are from the release 1.1 run (runs/2026-12-26-release-1-1.rst) unless a row names another; the development runs are in runs/2026-12-25-revision-c-top.rst.
 
-| Revision C figure (working build) | Rev. C top | Rev. A top (same build) |
+| Revision C figure | Rev. C top | Rev. A top |
 |---|---|---|
 | `signoff run signoff/aps_top_revc.toml` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | Setup at SS, hold at FF (WNS, ps) | +10.7, +1.0 | +10.1, +6.3 |
-| Flat timing across the hierarchy, setup and hold (ps) | -16.8 (TNS -267.1), +5.3: fails | +6.4, +5.3 |
+| Flat timing across the hierarchy, setup and hold (ps) | +6.3, +5.3 | +6.4, +5.3 |
 | Power on the workload (mW) | 266.5 with four slices and 22 SRAMs | 257.2 with four slices and 21 SRAMs |
 | Static drop, VDD (limit 2%) | 1.374% | 1.366% |
 | Cells at synthesis, logic without buffers | 26,976, 25,205 | 26,655, 24,883 |
 | Standard cells in the final database | 37,573 | 37,971 |
 | Hold buffers in the final database | 5,026 (681 on scan inputs) | 6,742 (2,566 on scan inputs) |
-| Placed WNS at SS (ps, plan: -42) | -47.3 | +16.6 |
+| Placed WNS at SS (ps, plan: -42) | -47.3 | +16.6 (runs/2026-12-24-top-placed-timing.rst) |
 | SLVT share, spares | 1.4%; 4.13% of instances, worst reach 10.0 um | 0.7%; 4.09%, 9.0 um |
-| Own checks: floorplan, crossings, spares, scan shift of 21 chains, four-state reset (RTL and final netlist), SLVT | pass | pass (release run) |
+| Own checks: floorplan, crossings, spares, scan shift of 21 chains, four-state reset (RTL and final netlist), SLVT | pass | pass |
 | Testbench (12 runs), coverage, mutants | pass; lines 99.69%, branches 98.16%; 30 of 30, 19 of 20 | pass |
 | R1 case (`+test=r1`, `REVISION=C scripts/respin_bench.sh`): lookups that read quality 0 | 0 of 66,576 | 30,084 of 66,576 (45.2%), as in revision B |
 
@@ -104,8 +102,9 @@ Open for revision C, each with its reason:
 - Placed timing: -47.3 ps against the plan's -42 ps, on the smoother's threshold compares (pending row `revc_placed_timing`; three target densities tried).
 - Hold buffers: 5,026 against the aim of half of revision A's 6,742 (pending row `revc_hold_buffers`). Ordering the chains by clock leaf took the scan inputs' share from 2,566 to 681. Most of the rest delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
 - Hold at sign-off is +1.0 ps, positive but under revision A's +6.3 ps (pending row `revc_hold_margin`). The worst paths run from the slices' descriptor ports into slice 2, and the timing ECO, limited to threshold swaps, had no slower flavour left on them.
-- Flat timing across the hierarchy with the revision B slices fails setup at SS: -16.8 ps, TNS -267.1 ps, on report-input paths into the report queue that carry up to eight hold buffers (pending row `revc_flat_timing`). The top's own sign-off passes with +10.7 ps, and revision A's flat run in the same build passes at +6.4 ps.
 - The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout (36 nm higher at the north edge), so `scripts/lef_compare.py --new-layout` checks it.
+
+Flat timing. Revision C's flat timing with the revision B slices first failed setup at SS by 16.8 ps, on report-input paths whose port reference arrives 28.7 ps later in flat timing than in the top's own, and then by 16.3 ps on a slice output whose timing view is 26.4 ps short of the slice's own path. Revision C's timing ECO now gives every input-port and slice-output path 40 ps of setup margin by threshold swaps that keep the hold margin at FF, and flat timing passes at +6.3 ps and +5.3 ps (runs/2026-12-25-revision-c-top.rst, and the release run). Revisions A and B's ECOs are unchanged, since their layouts must equal release 1.0's; their flat runs pass at +6.4 and +5.6 ps.
 
 ### Other open items and known weaknesses
 
@@ -115,6 +114,7 @@ Open for revision C, each with its reason:
 - The crossing exceptions of revisions A and B name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints). Revision C's name the 26 and 18 launching registers, and its constraints stop on a count that differs.
 - Mutants: the official draw passes at both tops, and with `--seed 2` and `--seed 3` revision C's bench catches 24 and 23 of 30, under the bar of 26; every survivor of those draws is in logic that revision B already had.
 - Placed slack of nearly equal netlists moves by 30 to 80 ps: the top's placed margin of about 16 ps rests on one synthesis result.
+- The slice's timing view gives the arc from `clk` to `dec_valid` at SS as 591.2 ps in the top's timing; in flat timing the slice's own register and logic reach that pin 26.4 ps later. Its cause was not found. An integrator who times the top from the views alone sees slice-output paths up to about 26 ps better than they are; flat timing, which the project runs on every top, shows them, and revision C keeps 40 ps of margin on them.
 
 ## Using the repository
 
