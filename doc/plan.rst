@@ -272,4 +272,6 @@ Its sign-off configuration ``signoff/aps_top_revc.toml`` includes the top's limi
 
 Revision C's timing ECO adds one step to the base's threshold swaps. Every path that starts at an input port or at a slice gets 40 ps of setup margin at SS, because flat timing with the slices counts the port budgets from a reference 28.7 ps later than the top's own timing does, and finds a slice output 26.4 ps later than the slice's timing view gives it (runs/2026-12-25-revision-c-top.rst). The step swaps the cells of those paths one flavour faster, in path order, while each swapped cell keeps the 6 ps hold margin at FF. Like every other swap it moves no cell and changes no wire.
 
+After release 1.1 the ECO gained two hold steps for revision C, which must keep revision A's +6.3 ps of hold. Where a slice's inputs are under the hold margin at FF, the buffers that end the slice's clock branch are swapped one flavour faster, so the slice's clock pin arrives earlier. Where a path is left under the margin with no slower flavour on it, its capturing register's leaf clock buffer is swapped faster. Each swap stays only if the hold it targets improves and the setup and hold of every other path through the changed clock keep their margins. The hold margin for revision C is 7 ps (runs/2026-12-26-revision-c-hold.rst).
+
 Release 1.1 is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C, followed by ``signoff run --release`` on all five configurations. Its hand-off views add revision C's.

@@ -474,3 +474,21 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - 59 of 59 steps pass in 183 minutes; flat timing +6.4, +5.6 and +6.3 ps; see runs/2026-12-26-release-1-1.rst
+   * - revision C ECO after release 1.1, attempt 2: slices' balance buffers faster for hold at their inputs (working build)
+     - top C
+     - sign-off PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 8 clock swaps; hold 0.2 ps short of revision A's +6.3; see runs/2026-12-26-revision-c-hold.rst
+   * - revision C ECO, attempt 3: hold margin 7 ps and a leaf clock faster (working build)
+     - top C
+     - sign-off PASS
+     - +10.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - flat timing +5.3 ps setup, +5.3 ps hold; not in a release; see runs/2026-12-26-revision-c-hold.rst

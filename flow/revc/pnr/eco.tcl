@@ -42,10 +42,12 @@ foreach inst [$block getInsts] {
 # The global router's netlist callbacks crash a swap when no route was started (signal 11 in
 # GlobalRouter::addDirtyNet), and closing the route destroys the wires of every net on a swapped
 # cell, so this session only chooses the swaps. eco_apply.tcl makes them on the database.
-# The top keeps 10 ps of setup and 6 ps of hold in hand, the margins of its last signed layout,
-# because the respin reroutes nets on this database and is signed off on the same limits.
+# Revision C's top must keep at least revision A's signed margins, +10.1 ps of setup and +6.3 ps of
+# hold. It keeps 10 ps of setup and 7 ps of hold in hand in this session's timing. With 6 ps the
+# layout signed off at +6.1 ps: a report-input path that this session kept at 6 ps read 5.7 ps on the
+# extraction after the swaps.
 set setup_margin [expr {$level eq "aps_top" ? 10 : 5}]
-set hold_margin [expr {$level eq "aps_top" ? 6 : 0}]
+set hold_margin [expr {$level eq "aps_top" ? 7 : 0}]
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -183,6 +185,134 @@ foreach line $port_short {
     puts "  under the input-port margin: $line ps"
 }
 report_corner_slack 6_eco_ports
+
+# Slice clocks earlier for hold at the slices' inputs. The descriptor inputs reach a slice through
+# the port buffer and hold buffers, and meet the slice view's hold time at its pins (about 97 ps at FF,
+# since the slice's own tree clocks its input registers after its clk pin). Each slice's branch ends in
+# its clock_balance buffers, which drive that slice's clk pin alone. Where a slice's inputs keep less
+# than the hold margin at FF, its balance buffers are swapped one flavour faster, one at a time, and a
+# swap stays only if the slice's input hold improves, its input setup stays at the setup margin or at
+# its old value if that was lower, and its outputs keep the input-port margin for setup and the hold
+# margin, or their old values if those were lower.
+proc slice_pin_slack {slice direction side} {
+    set worst 1e9
+    foreach pin [get_pins -quiet $slice/* -filter "direction==$direction"] {
+        if {[get_full_name $pin] eq "$slice/clk"} {
+            continue
+        }
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set clock_swaps 0
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set hold_in [slice_pin_slack $slice input min]
+    if {$hold_in >= $hold_margin} {
+        continue
+    }
+    set setup_in [slice_pin_slack $slice input max]
+    set setup_out [slice_pin_slack $slice output max]
+    set hold_out [slice_pin_slack $slice output min]
+    puts [format "Slice %s before: input hold %.1f, input setup %.1f, output setup %.1f, output hold %.1f ps" \
+        $slice $hold_in $setup_in $setup_out $hold_out]
+    foreach pass {L SL} {
+        set balance_cells {}
+        foreach balance_cell [get_cells -quiet clock_balance_${slice}_*] {
+            lappend balance_cells [get_full_name $balance_cell]
+        }
+        foreach cell [lsort $balance_cells] {
+            set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+            set faster [flavour_step $master faster]
+            if {$faster eq "" || ![string match *_$pass $faster]} {
+                continue
+            }
+            replace_cell $cell $faster
+            set new_hold_in [slice_pin_slack $slice input min]
+            set new_setup_in [slice_pin_slack $slice input max]
+            set new_setup_out [slice_pin_slack $slice output max]
+            set new_hold_out [slice_pin_slack $slice output min]
+            if {$new_hold_in > $hold_in && $new_setup_in >= min($setup_margin, $setup_in)
+                    && $new_setup_out >= min($port_setup_margin, $setup_out) && $new_hold_out >= min($hold_margin, $hold_out)} {
+                set hold_in $new_hold_in
+                set setup_in $new_setup_in
+                set setup_out $new_setup_out
+                set hold_out $new_hold_out
+                incr clock_swaps
+                puts [format "Slice %s clock: %s to %s, input hold %.1f ps" $slice $cell $faster $hold_in]
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+    puts [format "Slice %s after: input hold %.1f, input setup %.1f, output setup %.1f, output hold %.1f ps" \
+        $slice $hold_in $setup_in $setup_out $hold_out]
+}
+puts "Slice clock swaps: $clock_swaps"
+report_corner_slack 6_eco_slice_clocks
+
+# Register clocks earlier for the hold paths that are left. A path under the hold margin whose cells
+# are all of the slowest flavour already, such as a report input through RVT buffers, takes its
+# capturing register's leaf clock buffer one flavour faster. The swap stays only if the path's hold
+# improves, and every register on that leaf keeps its setup at D and its hold at Q at the margins,
+# or at their old values if those were lower.
+proc leaf_sink_slacks {leaf} {
+    set worst_setup 1e9
+    set worst_hold 1e9
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        foreach data [get_pins -quiet [get_full_name $cell]/D] {
+            set slack [get_property $data slack_max]
+            if {$slack ne "" && $slack < $worst_setup} {
+                set worst_setup $slack
+            }
+        }
+        foreach output [get_pins -quiet [get_full_name $cell]/Q*] {
+            set slack [get_property $output slack_min]
+            if {$slack ne "" && $slack < $worst_hold} {
+                set worst_hold $slack
+            }
+        }
+    }
+    return [list $worst_setup $worst_hold]
+}
+set leaf_swaps 0
+foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    set register [get_cells -quiet -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$clock_pin eq ""} {
+        continue
+    }
+    set leaf [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+    if {$leaf eq ""} {
+        continue
+    }
+    set leaf_name [get_full_name $leaf]
+    set master [get_property [get_lib_cells -of_objects $leaf] name]
+    set faster [flavour_step $master faster]
+    if {$faster eq ""} {
+        continue
+    }
+    set hold_before [get_property [get_pins $endpoint_name] slack_min]
+    lassign [leaf_sink_slacks $leaf_name] setup_before sink_hold_before
+    replace_cell $leaf_name $faster
+    set hold_after [get_property [get_pins $endpoint_name] slack_min]
+    lassign [leaf_sink_slacks $leaf_name] setup_after sink_hold_after
+    if {$hold_after > $hold_before && $setup_after >= min($setup_margin, $setup_before)
+            && $sink_hold_after >= min($hold_margin, $sink_hold_before)} {
+        incr leaf_swaps
+        puts [format "Leaf %s to %s for %s: hold %.1f to %.1f ps, leaf setup %.1f ps, leaf hold at Q %.1f ps" \
+            $leaf_name $faster $endpoint_name $hold_before $hold_after $setup_after $sink_hold_after]
+    } else {
+        replace_cell $leaf_name $master
+    }
+}
+puts "Leaf clock swaps: $leaf_swaps"
+report_corner_slack 6_eco_leaf_clocks
 
 # Write each swap, and stop on any change that is more than a flavour swap of the same outline
 set swap_file [open $level_dir/6_eco_swaps.txt w]

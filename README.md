@@ -12,6 +12,8 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
 
+After release 1.1, main's revision C timing ECO also clocks slices 1 and 2 and one register leaf earlier by threshold swaps on their clock buffers, and keeps 7 ps of hold in hand (runs/2026-12-26-revision-c-hold.rst). In the working build, on release 1.1's route, revision C then signs off at setup +10.7 ps and hold +6.9 ps (SIGNOFF PASS, 30 checks), with flat timing at +5.3 ps and +5.3 ps, so both of revision A's margins hold. That layout is not in a release: release 1.1's revision C has hold +1.0 ps, and the table gives the release's figures.
+
 | Release 1.1 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
 |---|---|---|---|---|---|
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
@@ -28,7 +30,7 @@ Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-
 Open after release 1.1, each with its reason:
 
 - Design review case R1: in revisions A and B the ager lowers an entry that a report refreshed a moment earlier. Revision C fixes it; A and B keep the behaviour (pending row `ager_refreshed_entries`).
-- Revision C's placed timing, hold buffers and hold margin miss the aims of its plan (Revision C, below; pending rows `revc_placed_timing`, `revc_hold_buffers`, `revc_hold_margin`).
+- Revision C's placed timing and hold buffers miss the aims of its plan (Revision C, below; pending rows `revc_placed_timing`, `revc_hold_buffers`). Release 1.1's revision C signs off with hold +1.0 ps, under revision A's +6.3 ps; main's ECO meets it in the working build (+6.9 ps), not yet in a release.
 - The top respin's frozen check passes with 15 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
 - The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
 - The other items under Other open items and known weaknesses, below.
@@ -99,9 +101,9 @@ The picture is revision C's routed top from its GDS (`scripts/gds_image.py`); th
 
 Open for revision C, each with its reason:
 
-- Placed timing: -47.3 ps against the plan's -42 ps, on the smoother's threshold compares (pending row `revc_placed_timing`; three target densities tried).
+- Placed timing: -47.3 ps against the plan's -42 ps (pending row `revc_placed_timing`). The worst placed path is a ripple carry of ten MAJ cells in the queue-level smoother's threshold add, 817 ps of arrival with about 12 ps of wire, so it is set by synthesis, not placement: three target densities (0.60, 0.64, 0.68) gave -136.9, -47.3 and -52.9 ps. Revision A's synthesis of the same RTL placed at +16.6 ps. The next step is at synthesis and needs the top built again (runs/2026-12-26-revision-c-hold.rst).
 - Hold buffers: 5,026 against the aim of half of revision A's 6,742 (pending row `revc_hold_buffers`). Ordering the chains by clock leaf took the scan inputs' share from 2,566 to 681. Most of the rest delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
-- Hold at sign-off is +1.0 ps, positive but under revision A's +6.3 ps (pending row `revc_hold_margin`). The worst paths run from the slices' descriptor ports into slice 2, and the timing ECO, limited to threshold swaps, had no slower flavour left on them.
+- Hold: release 1.1's revision C signs off at +1.0 ps, under revision A's +6.3 ps. Its worst paths ran from the descriptor ports into slice 2, where every cell was RVT already. Main's ECO now swaps the balance buffers of slices 1 and 2 and one register leaf faster and keeps 7 ps in hand: in the working build, on the release's route, hold signs off at +6.9 ps and setup at +10.7 ps (runs/2026-12-26-revision-c-hold.rst). That layout is not in a release.
 - The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout (36 nm higher at the north edge), so `scripts/lef_compare.py --new-layout` checks it.
 
 Flat timing. Revision C's flat timing with the revision B slices first failed setup at SS by 16.8 ps, on report-input paths whose port reference arrives 28.7 ps later in flat timing than in the top's own, and then by 16.3 ps on a slice output whose timing view is 26.4 ps short of the slice's own path. Revision C's timing ECO now gives every input-port and slice-output path 40 ps of setup margin by threshold swaps that keep the hold margin at FF, and flat timing passes at +6.3 ps and +5.3 ps (runs/2026-12-25-revision-c-top.rst, and the release run). Revisions A and B's ECOs are unchanged, since their layouts must equal release 1.0's; their flat runs pass at +6.4 and +5.6 ps.
