@@ -60,16 +60,17 @@ $(REVC_SRC)/.patched: $(REVC_PATCHES) $(shell find rtl tb model tests -type f -n
 	done
 	touch $@
 
-# Synthesis of the patched top with the base's settings, the slice a black box
+# Synthesis of the patched top with the base's settings, the slice a black box, and the smoother
+# mapped in an ABC run of its own (flow/revc/synth/synth.tcl)
 $(REVC_TOP)/1_synth.inputs: FORCE $(REVC_SRC)/.patched $(SLICE_PORTS)
-	$(call write_input_hash,$@,$(REVC_TOP_RTL) flow/synth/synth.tcl flow/platform.tcl,aps_top $(CLOCK_PERIOD_PS) $(SYNTH_VT) $(shell yosys -V))
+	$(call write_input_hash,$@,$(REVC_TOP_RTL) flow/revc/synth/synth.tcl flow/platform.tcl,aps_top $(CLOCK_PERIOD_PS) $(SYNTH_VT) $(shell yosys -V))
 
 $(REVC_TOP)/1_synth.v: $(REVC_TOP)/1_synth.inputs | platform
 	@mkdir -p $(REVC_TOP)
 	@echo "revc synth: log in $(REVC_TOP)/1_synth.log"
 	LEVEL=aps_top RESULT_DIR=$(REVC_TOP) RTL_FILES="$(REVC_TOP_RTL)" BLACKBOXES="aps_slice" \
 	    THREADS=$(THREADS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" ABC_SCRIPT=$(ABC_SCRIPT_aps_top) \
-	    yosys -q -l $(REVC_TOP)/1_synth.log -c flow/synth/synth.tcl
+	    yosys -q -l $(REVC_TOP)/1_synth.log -c flow/revc/synth/synth.tcl
 	$(PYTHON) scripts/slvt_share.py $@ --limit $(SLVT_LIMIT_PCT)
 	$(PYTHON) scripts/cell_count.py $@ $(addprefix --lef ,$(PLATFORM_LEFS)) > $(REVC_TOP)/1_synth.stat
 
