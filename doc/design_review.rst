@@ -158,4 +158,4 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - The issue stage's timing was left out. The word hits are decided at issue from the ager's slot select, and the new macro's read address is one more load on ``issue_group[6:0]``. This path was among the top's worst at placement.
      - minor
      - Each hit is computed once as a word hit on the 7-bit address, and the group hit is that word hit ANDed with the equality of bit 7, so the path gains one AND2. The implementation plan names the path (Revision C, Issue stage).
-     - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C: the hit registers place at +0.8 ps (``read_hit_two_ahead``) to +6.9 ps, the word hits at +21.0 ps, while the worst paths (-47.3 ps) are in the smoother
+     - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C at SS with ideal clocks: with the base's flat synthesis the hit registers placed at +0.8 ps (``read_hit_two_ahead``) to +6.9 ps and the word hits at +21.0 ps, while the worst paths (-47.3 ps) were in the smoother; with revision C's synthesis, which maps the smoother apart, the hit registers place at +169.2 ps to +176.3 ps, the word hits at +170.9 ps and the top at -18.8 ps

@@ -32,7 +32,7 @@ Revision C changes the ager at the top (Interface, Aging; Implementation plan, R
 
 The bits are held in one more ``fakeregfile_128x64`` at the top, so the top has six SRAMs and the block 22. Both changes of revision B are kept, the drop flag in the top's RTL and the zero-total rule in the slice. The four slices are revision B's slice with its layout, abstract and timing views unchanged, and the register map is that of revision B.
 
-Only the top is placed and routed again, so every layer of revision C's top is new and it is not a metal-only change of revision B. Its pins, pin order, outline (340.848 x 170.370 um) and the abstract's header are those of revisions A and B, and ``make revc_views`` compares its abstract with revision A's pin by pin and fails on any difference there. The abstract's obstructions follow revision C's own shapes, so they may differ from revision A's: in this build they reach 170.159 um at the north edge where revision A's reach 170.123 um. The ports, clocks, resets, port timing and supply pins do not change either, so a chip built for revision B takes revision C with no change beyond the views. Revision C is not part of release 1.0.
+Only the top is placed and routed again, so every layer of revision C's top is new and it is not a metal-only change of revision B. Its pins, pin order, outline (340.848 x 170.370 um) and the abstract's header are those of revisions A and B, and ``make revc_views`` compares its abstract with revision A's pin by pin and fails on any difference there. The abstract's obstructions follow revision C's own shapes, so they may differ from revision A's: in release 1.1's build they reach 170.159 um at the north edge where revision A's reach 170.123 um. The ports, clocks, resets, port timing and supply pins do not change either, so a chip built for revision B takes revision C with no change beyond the views. Revision C is not part of release 1.0.
 
 Hand-off views
 --------------
@@ -130,7 +130,7 @@ The block is one station on the register ring. It takes the requests whose ``hop
 Test
 ----
 
-Every flop is a scan flop, in every revision. ``scan_en`` shifts all 21 chains, and ``test_mode`` bypasses both reset synchronizers so that the tester controls the resets directly. Chains 0 to 15 run through the slices (chain 4k + i is chain i of slice k), chains 16 to 19 through the top's ``clk`` registers and chain 20 through its ``ring_clk`` registers. Each slice chain holds 684 or 685 flops of the slice and a pipeline register at each end in the top; chains 16 to 19 hold 1,269 or 1,270 flops in revisions A and B and 1,319 in revision C, and chain 20 holds 85. The two flops that change 2 uses were spare flops on chain 18 already, so no chain changes. Revision C keeps the 21 chains on the same ports, but its top is placed and stitched again, so the order of the top's flops and the chain lengths are its own, as ``build/revc/aps_top/reports/scan_chains.txt`` lists them. Its chains are ordered by clock leaf at the tree stage. The kit's scan flop has only an inverting output, so a chain inverts once for each flop. ``build/LEVEL/reports/scan_chains.txt`` lists each chain's order and polarity for the pattern generator. Shift runs at 100 MHz.
+Every flop is a scan flop, in every revision. ``scan_en`` shifts all 21 chains, and ``test_mode`` bypasses both reset synchronizers so that the tester controls the resets directly. Chains 0 to 15 run through the slices (chain 4k + i is chain i of slice k), chains 16 to 19 through the top's ``clk`` registers and chain 20 through its ``ring_clk`` registers. Each slice chain holds 684 or 685 flops of the slice and a pipeline register at each end in the top; chains 16 to 19 hold 1,269 or 1,270 flops in revisions A and B and 1,319 in release 1.1's revision C (1,321 or 1,322 in main's working build, which is placed and stitched again), and chain 20 holds 85. The two flops that change 2 uses were spare flops on chain 18 already, so no chain changes. Revision C keeps the 21 chains on the same ports, but its top is placed and stitched again, so the order of the top's flops and the chain lengths are its own, as ``build/revc/aps_top/reports/scan_chains.txt`` lists them. Its chains are ordered by clock leaf at the tree stage. The kit's scan flop has only an inverting output, so a chain inverts once for each flop. ``build/LEVEL/reports/scan_chains.txt`` lists each chain's order and polarity for the pattern generator. Shift runs at 100 MHz.
 
 Spares
 ------

@@ -233,12 +233,12 @@ The new macro gets the same doubled M5 straps at a 1.08 um pitch as the other SR
 Cells
 ~~~~~
 
-The plan gave about 600 added cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. Synthesis of revision C's top gives 26,976 standard cells against revision A's 26,655, and 25,207 logic cells without buffers against 24,885, so the change costs about 770 cells, well under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
+The plan gave about 600 added cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. A flat synthesis of revision C's top, as the base's, gave 26,976 standard cells against revision A's 26,655, and 25,207 logic cells without buffers against 24,885, so the change itself costs about 320 logic cells. Revision C's synthesis maps the smoother in an ABC run of its own (see Placement below), which gives 28,245 standard cells and 26,326 logic cells without buffers, about 1,120 more than the flat run and still under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
 
 Placement
 ~~~~~~~~~
 
-The sixth macro takes rows from the logic column, and the top's cells then need a density of at least 0.56 of the free area where revision A needed 0.53 (the placer's own estimate). At revision A's target density of 0.60 the placer spread one smoother uplink along the rows at the south edge, and the top placed at -136.9 ps. Revision C places at a target of 0.64, which keeps revision A's margin of 0.02 over the density that uses 90% of the free area. Its placed WNS is -47.3 ps, 5.3 ps outside the plan's -42 ps, on the smoother's threshold compares. A target of 0.68 placed at -52.9 ps. These runs are in the run record of revision C's top.
+The sixth macro takes rows from the logic column, and the top's cells then need a density of at least 0.56 of the free area where revision A needed 0.53 (the placer's own estimate). At revision A's target density of 0.60 the placer spread one smoother uplink along the rows at the south edge, and the top placed at -136.9 ps. Revision C places at a target of 0.64, which keeps revision A's margin of 0.02 over the density that uses 90% of the free area. With the base's flat synthesis its placed WNS was -47.3 ps, 5.3 ps outside the plan's -42 ps, on the smoother's threshold compares, and a target of 0.68 placed at -52.9 ps (the run record of revision C's top). The cause was synthesis, not placement: in the flat run ABC mapped revision C's copy of the smoother's threshold add, whose RTL is a parallel prefix, as a ripple carry of MAJ cells, 747 ps at SS without wires where revision A's flat run of the same RTL gave 632 ps. Revision C's synthesis (``flow/revc/synth/synth.tcl``) therefore keeps the smoother apart through ABC, with the same script, and flattens it after; its flops keep their register names, the smoother's own under ``u_queue_level``. The smoother's worst path at synthesis is then 658 ps, and the top places at -18.8 ps at the target of 0.64, with no overflow in the placement's global route (see the run record of revision C's placed timing). From that placed database with ideal clocks at SS, the issue-stage hit registers keep +169.2 ps (``read_hit_three_ahead``) to +176.3 ps and the word hits +170.9 ps of setup.
 
 Clock tree
 ~~~~~~~~~~
@@ -272,6 +272,6 @@ Its sign-off configuration ``signoff/aps_top_revc.toml`` includes the top's limi
 
 Revision C's timing ECO adds one step to the base's threshold swaps. Every path that starts at an input port or at a slice gets 40 ps of setup margin at SS, because flat timing with the slices counts the port budgets from a reference 28.7 ps later than the top's own timing does, and finds a slice output 26.4 ps later than the slice's timing view gives it (runs/2026-12-25-revision-c-top.rst). The step swaps the cells of those paths one flavour faster, in path order, while each swapped cell keeps the 6 ps hold margin at FF. Like every other swap it moves no cell and changes no wire.
 
-After release 1.1 the ECO gained two hold steps for revision C, which must keep revision A's +6.3 ps of hold. Where a slice's inputs are under the hold margin at FF, the buffers that end the slice's clock branch are swapped one flavour faster, so the slice's clock pin arrives earlier. Where a path is left under the margin with no slower flavour on it, its capturing register's leaf clock buffer is swapped faster. Each swap stays only if the hold it targets improves and the setup and hold of every other path through the changed clock keep their margins. The hold margin for revision C is 7 ps (runs/2026-12-26-revision-c-hold.rst).
+After release 1.1 the ECO gained two hold steps for revision C, which must keep revision A's +6.3 ps of hold. Where a slice's inputs are under the hold margin at FF, the buffers that end the slice's clock branch are swapped one flavour faster, so the slice's clock pin arrives earlier. Where a path is left under the margin with no slower flavour on it, its capturing register's leaf clock buffer is swapped faster. Each swap stays only if the hold it targets improves and the setup and hold of every other path through the changed clock keep their margins. The hold margin for revision C is 7 ps (runs/2026-12-26-revision-c-hold.rst). With revision C's own synthesis the route left the descriptor inputs of slices 1 and 2 under hold by 7.8 and 6.9 ps, more than the balance buffers can take back, so the slice step now takes every buffer that drives one slice's clock pin alone (the balance buffers and the delay buffers ahead of them), then the trunk buffers that feed only slices, nearest the slices first. Paths into a slice keep 60 ps of setup in the slice's view, since flat timing found one at least 50.4 ps worse than the view, and they take faster cells before a trunk swap so that the trunk swap can keep it. The data-path hold swaps take the first cell of a path that has a slower flavour and the setup slack, and run a second round after the slice clocks (see the run record of revision C's placed timing).
 
 Release 1.1 is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C, followed by ``signoff run --release`` on all five configurations. Its hand-off views add revision C's.

@@ -492,3 +492,30 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - flat timing +5.3 ps setup, +5.3 ps hold; not in a release; see runs/2026-12-26-revision-c-hold.rst
+   * - revision C synthesis with the smoother mapped in its own ABC run, placement (working build)
+     - top C
+     - placed
+     - -18.8
+     - -55.3
+     - -
+     - 0
+     - -
+     - was -47.3 ps with the flat synthesis; plan -42 ps; see runs/2026-12-26-revision-c-placed-timing.rst
+   * - release 1.2 attempt: make signoff of 1d8bc63 from an empty build folder
+     - both levels, revisions A and B; top of revision C
+     - failed on C: sign-off FAIL (slack, record)
+     - +5.2, +10.1; B +4.3, +9.9; C +10.6
+     - 0
+     - +4.7, +6.3; B +4.7, +6.3; C -0.2
+     - -
+     - 0
+     - 57 of 59 steps pass in 206 minutes; C's flat timing -3.8 ps setup, -3.1 ps hold; not a release; see runs/2026-12-26-release-1-2-attempt.rst
+   * - revision C ECO on the route of the new synthesis: every slice-only clock buffer, slice trunk, 60 ps into slices, second hold round (working build)
+     - top C
+     - sign-off PASS
+     - +10.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - flat timing +5.3 ps setup, +3.0 ps hold; 4,887 hold buffers; not in a release; see runs/2026-12-26-revision-c-placed-timing.rst

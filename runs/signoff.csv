@@ -60,16 +60,16 @@ aps_top_respin,wire_length_um,286592
 aps_top_revc,bench_cycles,5543
 aps_top_revc,bench_decisions_per_cycle,4
 aps_top_revc,bench_latency_cycles,9
-aps_top_revc,cell_area_um2,5567.2
+aps_top_revc,cell_area_um2,5621.87
 aps_top_revc,core_area_um2,57886.2
 aps_top_revc,die_area_um2,58070.3
-aps_top_revc,excepted_endpoints,4680
+aps_top_revc,excepted_endpoints,4682
 aps_top_revc,exceptions,14
-aps_top_revc,hold_slack_ns,0.000982
+aps_top_revc,hold_slack_ns,0.007187
 aps_top_revc,max_delays_ns,10.833
 aps_top_revc,period_ns,0.833
-aps_top_revc,power_mw,266.484
-aps_top_revc,setup_slack_ns,0.010728
-aps_top_revc,synth_cells,26976
-aps_top_revc,timed_endpoints,25070
-aps_top_revc,wire_length_um,301635
+aps_top_revc,power_mw,266.428
+aps_top_revc,setup_slack_ns,0.010582
+aps_top_revc,synth_cells,28245
+aps_top_revc,timed_endpoints,25090
+aps_top_revc,wire_length_um,310925

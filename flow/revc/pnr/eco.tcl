@@ -85,41 +85,54 @@ foreach line [split $slew_report "\n"] {
     }
 }
 
-# Swap the launching cell of each hold path at FF under the margin one flavour slower where its
-# setup slack leaves 30 ps. The paths are listed first, because a swap frees the path ends that timing returned.
-# A path from an input port takes the first cell on the path that has a slower flavour in its place,
-# usually the port's own buffer, since the hold buffers ahead of it are RVT already.
-set hold_misses {}
-foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-    set launch [get_property $path_end startpoint]
-    if {[llength [get_ports -quiet [get_full_name $launch]]] > 0} {
-        set launch ""
+# Swap one cell of each hold path at FF under the margin one flavour slower: the first cell on the
+# path, from its launch, that has a slower flavour and whose output keeps 30 ps of setup slack. For a
+# register path that is usually the launching register; for a path from an input port usually the
+# port's own buffer, since the hold buffers ahead of it are RVT already; and past a launching register
+# without that setup slack, the next cell that has it, such as an LVT repair buffer before an SRAM pin.
+# The paths are listed first, because a swap frees the path ends that timing returned.
+proc hold_swaps {min_setup} {
+    global hold_margin
+    set hold_paths {}
+    foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+        set pins {}
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
-            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"
-                    && [flavour_step [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] slower] ne ""} {
-                set launch $pin
+            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend hold_paths [list [get_full_name [get_property $path_end endpoint]] $pins]
+    }
+    set hold_misses {}
+    foreach hold_path $hold_paths {
+        lassign $hold_path endpoint_name pins
+        foreach pin_name $pins {
+            set pin [get_pins $pin_name]
+            set cell [get_cells -of_objects $pin]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                continue
+            }
+            if {[flavour_step [get_property [get_lib_cells -of_objects $cell] name] slower] ne ""
+                    && [get_property $pin slack_max] > $min_setup} {
+                lappend hold_misses [list $pin_name $endpoint_name]
                 break
             }
         }
-        if {$launch eq ""} {
-            continue
+    }
+    foreach miss $hold_misses {
+        lassign $miss launch_name endpoint_name
+        set launch [get_pins $launch_name]
+        set cell [get_cells -of_objects $launch]
+        set slower [flavour_step [get_property [get_lib_cells -of_objects $cell] name] slower]
+        if {$slower ne "" && [get_property $launch slack_max] > $min_setup} {
+            replace_cell [get_full_name $cell] $slower
+            puts "Hold at $endpoint_name: [get_full_name $cell] to $slower"
         }
     }
-    if {[get_cells -quiet -of_objects $launch] ne ""} {
-        lappend hold_misses [list [get_full_name $launch] [get_full_name [get_property $path_end endpoint]]]
-    }
+    return [llength $hold_misses]
 }
-foreach miss $hold_misses {
-    lassign $miss launch_name endpoint_name
-    set launch [get_pins $launch_name]
-    set cell [get_cells -of_objects $launch]
-    set slower [flavour_step [get_property [get_lib_cells -of_objects $cell] name] slower]
-    if {$slower ne "" && [get_property $launch slack_max] > 30} {
-        replace_cell [get_full_name $cell] $slower
-        puts "Hold at $endpoint_name: [get_full_name $cell] to $slower"
-    }
-}
+hold_swaps 30
 report_corner_slack 6_eco_chosen
 
 # Input-port and slice-output paths with setup margin for flat timing. The port budgets count from the
@@ -133,53 +146,79 @@ report_corner_slack 6_eco_chosen
 # has its cells swapped one flavour faster, in path order, while the swapped cell's output keeps the
 # hold margin at FF; a first pass takes R to L only, and a second L to SL.
 set port_setup_margin 40
-set port_ends {}
-foreach path_end [find_timing_paths -path_delay max -scenes SS -slack_max $port_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
-    set port_start [get_property $path_end startpoint]
-    if {[llength [get_ports -quiet [get_full_name $port_start]]] == 0
-            && ![[[sta::sta_to_db_inst [$port_start instance]] getMaster] isBlock]} {
-        continue
+# Paths into a slice's inputs keep the slice input margin, for the reason given at the slice clock step.
+set slice_input_setup_margin 60
+# Paths under their setup target at SS: from an input port or a slice output (target port_margin), and,
+# where slice_margin is given, into a slice's inputs (target slice_margin). Each with its output pins.
+proc setup_ends {port_margin slice_margin} {
+    set limit [expr {$slice_margin ne "" ? max($port_margin, $slice_margin) : $port_margin}]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -slack_max $limit -group_path_count 5000 -endpoint_path_count 1] {
+        set port_start [get_property $path_end startpoint]
+        set path_endpoint [get_property $path_end endpoint]
+        if {[llength [get_ports -quiet [get_full_name $port_start]]] > 0
+                || [[[sta::sta_to_db_inst [$port_start instance]] getMaster] isBlock]} {
+            set target $port_margin
+        } elseif {$slice_margin ne "" && [llength [get_ports -quiet [get_full_name $path_endpoint]]] == 0
+                && [[[sta::sta_to_db_inst [$path_endpoint instance]] getMaster] isBlock]} {
+            set target $slice_margin
+        } else {
+            continue
+        }
+        set pins {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend ends [list [get_full_name $path_endpoint] $pins $target]
     }
-    set pins {}
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[llength [get_ports -quiet [get_full_name $pin]]] == 0 && [get_property $pin direction] eq "output"} {
-            lappend pins [get_full_name $pin]
+    return $ends
+}
+set port_ends [setup_ends $port_setup_margin $slice_input_setup_margin]
+puts "Input-port and slice-output paths under $port_setup_margin ps, and paths into slices under $slice_input_setup_margin ps, of setup slack at SS: [llength $port_ends]"
+# Swap the cells of each path one flavour faster, in path order, a first pass R to L and a second L
+# to SL, while the swapped cell's output keeps the hold margin at FF. Returns the swaps and the
+# endpoints left under their target.
+proc setup_swaps {ends} {
+    global hold_margin
+    set port_swaps 0
+    set port_short {}
+    foreach end $ends {
+        lassign $end endpoint_name pins target
+        set endpoint [get_pins -quiet $endpoint_name]
+        if {$endpoint eq ""} {
+            set endpoint [get_ports $endpoint_name]
+        }
+        foreach pass {L SL} {
+            foreach pin_name $pins {
+                if {[get_property $endpoint slack_max] >= $target} {
+                    break
+                }
+                set pin [get_pins $pin_name]
+                set cell [get_cells -of_objects $pin]
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                set faster [flavour_step $master faster]
+                if {$faster eq "" || ![string match *_$pass $faster] || [get_property $pin slack_min] < $hold_margin} {
+                    continue
+                }
+                replace_cell [get_full_name $cell] $faster
+                if {[get_property $pin slack_min] < $hold_margin} {
+                    replace_cell [get_full_name $cell] $master
+                    continue
+                }
+                incr port_swaps
+            }
+        }
+        set slack [get_property $endpoint slack_max]
+        if {$slack < $target} {
+            lappend port_short [format "%s %.1f" $endpoint_name $slack]
         }
     }
-    lappend port_ends [list [get_full_name [get_property $path_end endpoint]] $pins]
+    return [list $port_swaps $port_short]
 }
-puts "Input-port and slice-output paths under $port_setup_margin ps of setup slack at SS: [llength $port_ends]"
-set port_swaps 0
-set port_short {}
-foreach end $port_ends {
-    lassign $end endpoint_name pins
-    set endpoint [get_pins $endpoint_name]
-    foreach pass {L SL} {
-        foreach pin_name $pins {
-            if {[get_property $endpoint slack_max] >= $port_setup_margin} {
-                break
-            }
-            set pin [get_pins $pin_name]
-            set cell [get_cells -of_objects $pin]
-            set master [get_property [get_lib_cells -of_objects $cell] name]
-            set faster [flavour_step $master faster]
-            if {$faster eq "" || ![string match *_$pass $faster] || [get_property $pin slack_min] < $hold_margin} {
-                continue
-            }
-            replace_cell [get_full_name $cell] $faster
-            if {[get_property $pin slack_min] < $hold_margin} {
-                replace_cell [get_full_name $cell] $master
-                continue
-            }
-            incr port_swaps
-        }
-    }
-    set slack [get_property $endpoint slack_max]
-    if {$slack < $port_setup_margin} {
-        lappend port_short [format "%s %.1f" $endpoint_name $slack]
-    }
-}
+lassign [setup_swaps $port_ends] port_swaps port_short
 puts "Input-port and slice-output paths: $port_swaps swaps, [llength $port_short] endpoints left under the margin"
 foreach line $port_short {
     puts "  under the input-port margin: $line ps"
@@ -189,9 +228,10 @@ report_corner_slack 6_eco_ports
 # Slice clocks earlier for hold at the slices' inputs. The descriptor inputs reach a slice through
 # the port buffer and hold buffers, and meet the slice view's hold time at its pins (about 97 ps at FF,
 # since the slice's own tree clocks its input registers after its clk pin). Each slice's branch ends in
-# its clock_balance buffers, which drive that slice's clk pin alone. Where a slice's inputs keep less
-# than the hold margin at FF, its balance buffers are swapped one flavour faster, one at a time, and a
-# swap stays only if the slice's input hold improves, its input setup stays at the setup margin or at
+# its clock_balance buffers, behind a string of delay buffers, which drive that slice's clk pin alone.
+# Where a slice's inputs keep less than the hold margin at FF, those buffers are swapped one flavour
+# faster, one at a time, and a
+# swap stays only if the slice's input hold improves, its input setup stays at the slice input margin (below) or at
 # its old value if that was lower, and its outputs keep the input-port margin for setup and the hold
 # margin, or their old values if those were lower.
 proc slice_pin_slack {slice direction side} {
@@ -207,6 +247,36 @@ proc slice_pin_slack {slice direction side} {
     }
     return $worst
 }
+# The buffers that drive one slice's clk pin alone: from the pin back through each buffer whose output
+# has no other load, the balance buffers and the delay buffers ahead of them, nearest the pin first.
+# A branch shared with another slice or with registers is left as it is.
+proc slice_clock_chain {slice} {
+    set cells {}
+    set pin [get_pins $slice/clk]
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $drivers]
+        if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            break
+        }
+        lappend cells [get_full_name $cell]
+        set pin [get_pins -of_objects $cell -filter "direction==input"]
+    }
+    return $cells
+}
+# An earlier slice clock shortens the paths into the slice. Flat timing with the slices found one of
+# them, upd_valid into slice 3's update clock gate, at least 50.4 ps worse than the slice's view gave it (a
+# first build of this ECO, whose slice clock step kept 46.6 ps in the view and failed flat timing by
+# 3.8 ps), so a slice's inputs keep 60 ps of setup in the view, or their old value if that was lower.
+# A slice's clock buffers are swapped only until its input hold reaches the margin.
 set clock_swaps 0
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     set hold_in [slice_pin_slack $slice input min]
@@ -218,12 +288,12 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     set hold_out [slice_pin_slack $slice output min]
     puts [format "Slice %s before: input hold %.1f, input setup %.1f, output setup %.1f, output hold %.1f ps" \
         $slice $hold_in $setup_in $setup_out $hold_out]
+    puts "Slice $slice clock chain: [llength [slice_clock_chain $slice]] buffers drive its clk pin alone"
     foreach pass {L SL} {
-        set balance_cells {}
-        foreach balance_cell [get_cells -quiet clock_balance_${slice}_*] {
-            lappend balance_cells [get_full_name $balance_cell]
-        }
-        foreach cell [lsort $balance_cells] {
+        foreach cell [slice_clock_chain $slice] {
+            if {$hold_in >= $hold_margin} {
+                break
+            }
             set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
             set faster [flavour_step $master faster]
             if {$faster eq "" || ![string match *_$pass $faster]} {
@@ -234,7 +304,7 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
             set new_setup_in [slice_pin_slack $slice input max]
             set new_setup_out [slice_pin_slack $slice output max]
             set new_hold_out [slice_pin_slack $slice output min]
-            if {$new_hold_in > $hold_in && $new_setup_in >= min($setup_margin, $setup_in)
+            if {$new_hold_in > $hold_in && $new_setup_in >= min($slice_input_setup_margin, $setup_in)
                     && $new_setup_out >= min($port_setup_margin, $setup_out) && $new_hold_out >= min($hold_margin, $hold_out)} {
                 set hold_in $new_hold_in
                 set setup_in $new_setup_in
@@ -250,8 +320,142 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     puts [format "Slice %s after: input hold %.1f, input setup %.1f, output setup %.1f, output hold %.1f ps" \
         $slice $hold_in $setup_in $setup_out $hold_out]
 }
-puts "Slice clock swaps: $clock_swaps"
+
+# A trunk buffer moves several slices at once, and so shortens the paths into every slice below it.
+# Where a slice is still under the hold margin, the paths into the slices first take faster cells
+# until they keep 30 ps over the slice input margin, so that trunk swaps, about 12 ps each at SS, can keep that margin.
+set short_after_chains 0
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    if {[slice_pin_slack $slice input min] < $hold_margin} {
+        incr short_after_chains
+    }
+}
+if {$short_after_chains > 0} {
+    set slice_input_ends {}
+    foreach end [setup_ends $port_setup_margin [expr {$slice_input_setup_margin + 30}]] {
+        if {[lindex $end 2] != $port_setup_margin} {
+            lappend slice_input_ends $end
+        }
+    }
+    lassign [setup_swaps $slice_input_ends] slice_input_swaps slice_input_short
+    puts "Paths into slices under [expr {$slice_input_setup_margin + 30}] ps: [llength $slice_input_ends], $slice_input_swaps swaps, [llength $slice_input_short] left under it"
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        puts [format "Slice %s input setup %.1f ps" $slice [slice_pin_slack $slice input max]]
+    }
+}
+
+# Where a slice's inputs are still under the hold margin, the trunk buffers that feed only slices
+# (clock_slice_feed and clock_slice_trunk*, which the tree leaves in RVT) are swapped faster in the same
+# way, nearest the slices first. Such a swap moves every slice below it, so it stays only if the worst
+# input hold of those slices improves and each of them keeps the conditions above.
+proc slices_below {cell} {
+    set slices {}
+    set output [get_pins -of_objects [get_cells $cell] -filter "direction==output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[[[sta::sta_to_db_inst $load_cell] getMaster] isBlock] && [get_property $load lib_pin_name] eq "clk"} {
+            lappend slices [get_full_name $load_cell]
+        } elseif {[string match BUF* [get_property [get_lib_cells -of_objects $load_cell] name]]} {
+            set below [slices_below [get_full_name $load_cell]]
+            if {$below eq ""} {
+                return {}
+            }
+            lappend slices {*}$below
+        } else {
+            return {}
+        }
+    }
+    return [lsort -unique $slices]
+}
+proc slice_slacks {slice} {
+    return [list [slice_pin_slack $slice input min] [slice_pin_slack $slice input max] \
+        [slice_pin_slack $slice output max] [slice_pin_slack $slice output min]]
+}
+set trunk_cells {}
+foreach slice {u_slice3 u_slice2 u_slice1 u_slice0} {
+    set chain [slice_clock_chain $slice]
+    set pin [expr {[llength $chain] > 0 ? [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction==input"] : [get_pins $slice/clk]}]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![string match BUF* [get_property [get_lib_cells -of_objects [get_cells $cell]] name]] || [slices_below $cell] eq ""} {
+            break
+        }
+        if {[lsearch -exact $trunk_cells $cell] < 0} {
+            lappend trunk_cells $cell
+        }
+        set pin [get_pins -of_objects [get_cells $cell] -filter "direction==input"]
+    }
+}
+set trunk_swaps 0
+set short_slices {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    if {[slice_pin_slack $slice input min] < $hold_margin} {
+        lappend short_slices $slice
+    }
+}
+if {[llength $short_slices] > 0} {
+    puts "Slices under the hold margin after their own clock buffers: $short_slices; trunk buffers that feed only slices: $trunk_cells"
+    foreach pass {L SL} {
+        foreach cell $trunk_cells {
+            set below [slices_below $cell]
+            set short {}
+            foreach slice $below {
+                if {[slice_pin_slack $slice input min] < $hold_margin} {
+                    lappend short $slice
+                }
+            }
+            if {[llength $short] == 0} {
+                continue
+            }
+            set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+            set faster [flavour_step $master faster]
+            if {$faster eq "" || ![string match *_$pass $faster]} {
+                continue
+            }
+            set before [dict create]
+            set worst_before 1e9
+            foreach slice $below {
+                dict set before $slice [slice_slacks $slice]
+                set worst_before [expr {min($worst_before, [lindex [dict get $before $slice] 0])}]
+            }
+            replace_cell $cell $faster
+            set keep 1
+            set worst_after 1e9
+            foreach slice $below {
+                lassign [dict get $before $slice] hold_in setup_in setup_out hold_out
+                lassign [slice_slacks $slice] new_hold_in new_setup_in new_setup_out new_hold_out
+                set worst_after [expr {min($worst_after, $new_hold_in)}]
+                if {$new_hold_in < min($hold_margin, $hold_in) || $new_setup_in < min($slice_input_setup_margin, $setup_in)
+                        || $new_setup_out < min($port_setup_margin, $setup_out) || $new_hold_out < min($hold_margin, $hold_out)} {
+                    set keep 0
+                }
+            }
+            if {$keep && $worst_after > $worst_before} {
+                incr trunk_swaps
+                set line [format "Slice trunk: %s to %s for %s, worst input hold %.1f to %.1f ps" $cell $faster $below $worst_before $worst_after]
+                foreach slice $below {
+                    lassign [slice_slacks $slice] hold_in setup_in setup_out hold_out
+                    append line [format "; %s input hold %.1f, input setup %.1f, output setup %.1f, output hold %.1f" \
+                        $slice $hold_in $setup_in $setup_out $hold_out]
+                }
+                puts $line
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+}
+puts "Slice clock swaps: $clock_swaps, trunk swaps: $trunk_swaps"
 report_corner_slack 6_eco_slice_clocks
+
+# A second round of the data-path hold swaps, for the paths that the slices' own hid from the first
+# round's list, such as an SRAM's write address. A swapped cell keeps the input-port setup margin.
+puts "Second round of hold swaps: [hold_swaps $port_setup_margin] paths"
+report_corner_slack 6_eco_hold_second
 
 # Register clocks earlier for the hold paths that are left. A path under the hold margin whose cells
 # are all of the slowest flavour already, such as a report input through RVT buffers, takes its
@@ -278,10 +482,17 @@ proc leaf_sink_slacks {leaf} {
     }
     return [list $worst_setup $worst_hold]
 }
+# The endpoints are listed first, because a swap frees the path ends that timing returned.
 set leaf_swaps 0
+set leaf_endpoints {}
 foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
-    set endpoint_name [get_full_name $endpoint]
+    lappend leaf_endpoints [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint_name $leaf_endpoints {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+        continue
+    }
     set register [get_cells -quiet -of_objects $endpoint]
     set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
     if {$clock_pin eq ""} {

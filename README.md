@@ -12,7 +12,7 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
 
-After release 1.1, main's revision C timing ECO also clocks slices 1 and 2 and one register leaf earlier by threshold swaps on their clock buffers, and keeps 7 ps of hold in hand (runs/2026-12-26-revision-c-hold.rst). In the working build, on release 1.1's route, revision C then signs off at setup +10.7 ps and hold +6.9 ps (SIGNOFF PASS, 30 checks), with flat timing at +5.3 ps and +5.3 ps, so both of revision A's margins hold. That layout is not in a release: release 1.1's revision C has hold +1.0 ps, and the table gives the release's figures.
+Main has moved on from release 1.1 for revision C only; revisions A and B are unchanged. Revision C's synthesis now maps the queue-level smoother in an ABC run of its own, and its top places at -18.8 ps, inside the plan's -42 ps (runs/2026-12-26-revision-c-placed-timing.rst). Its timing ECO clocks the slices earlier through every buffer that feeds only slices, keeps 60 ps of setup on the paths into the slices and 7 ps of hold in hand (runs/2026-12-26-revision-c-hold.rst and the placed-timing record). A release run of that synthesis from an empty build folder (1d8bc63) failed on revision C: its sign-off read hold -0.2 ps and an outdated record, and flat timing failed by 3.8 ps (runs/2026-12-26-release-1-2-attempt.rst). On that run's route, with main's ECO, revision C in the working build signs off at setup +10.6 ps and hold +7.2 ps (SIGNOFF PASS, 29 checks, with its figures renewed by `--record`), with flat timing at +5.3 ps setup and +3.0 ps hold. That layout is not in a release; release 1.2 is not made, and the table gives release 1.1's figures.
 
 | Release 1.1 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
 |---|---|---|---|---|---|
@@ -30,7 +30,7 @@ After release 1.1, main's revision C timing ECO also clocks slices 1 and 2 and o
 Open after release 1.1, each with its reason:
 
 - Design review case R1: in revisions A and B the ager lowers an entry that a report refreshed a moment earlier. Revision C fixes it; A and B keep the behaviour (pending row `ager_refreshed_entries`).
-- Revision C's placed timing and hold buffers miss the aims of its plan (Revision C, below; pending rows `revc_placed_timing`, `revc_hold_buffers`). Release 1.1's revision C signs off with hold +1.0 ps, under revision A's +6.3 ps; main's ECO meets it in the working build (+6.9 ps), not yet in a release.
+- Release 1.1's revision C places at -47.3 ps against the plan's -42 ps and signs off with hold +1.0 ps, under revision A's +6.3 ps. Main meets both in the working build (-18.8 ps; hold +7.2 ps), not yet in a release. Revision C's hold buffers miss the aim of its plan in both (Revision C, below; pending row `revc_hold_buffers`).
 - The top respin's frozen check passes with 15 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
 - The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
 - The other items under Other open items and known weaknesses, below.
@@ -86,10 +86,10 @@ Revision C keeps a refreshed bit for each entry in a sixth SRAM at the top, so a
 | Flat timing across the hierarchy, setup and hold (ps) | +6.3, +5.3 | +6.4, +5.3 |
 | Power on the workload (mW) | 266.5 with four slices and 22 SRAMs | 257.2 with four slices and 21 SRAMs |
 | Static drop, VDD (limit 2%) | 1.374% | 1.366% |
-| Cells at synthesis, logic without buffers | 26,976, 25,205 | 26,655, 24,883 |
+| Cells at synthesis, logic without buffers | 26,976, 25,205; main's synthesis 28,245, 26,326 | 26,655, 24,883 |
 | Standard cells in the final database | 37,573 | 37,971 |
-| Hold buffers in the final database | 5,026 (681 on scan inputs) | 6,742 (2,566 on scan inputs) |
-| Placed WNS at SS (ps, plan: -42) | -47.3 | +16.6 (runs/2026-12-24-top-placed-timing.rst) |
+| Hold buffers in the final database | 5,026 (681 on scan inputs); main's working build 4,887 (567) | 6,742 (2,566 on scan inputs) |
+| Placed WNS at SS (ps, plan: -42) | -47.3; main's synthesis -18.8 (runs/2026-12-26-revision-c-placed-timing.rst) | +16.6 (runs/2026-12-24-top-placed-timing.rst) |
 | SLVT share, spares | 1.4%; 4.13% of instances, worst reach 10.0 um | 0.7%; 4.09%, 9.0 um |
 | Own checks: floorplan, crossings, spares, scan shift of 21 chains, four-state reset (RTL and final netlist), SLVT | pass | pass |
 | Testbench (12 runs), coverage, mutants | pass; lines 99.69%, branches 98.16%; 30 of 30, 19 of 20 | pass |
@@ -97,13 +97,13 @@ Revision C keeps a refreshed bit for each entry in a sixth SRAM at the top, so a
 
 <img src="runs/aps_top_revc_route.png" alt="Revision C top, routed" width="600">
 
-The picture is revision C's routed top from its GDS (`scripts/gds_image.py`); the sixth SRAM stands at the south end of the east macro column.
+The picture is release 1.1's revision C routed top from its GDS (`scripts/gds_image.py`); the sixth SRAM stands at the south end of the east macro column.
 
 Open for revision C, each with its reason:
 
-- Placed timing: -47.3 ps against the plan's -42 ps (pending row `revc_placed_timing`). The worst placed path is a ripple carry of ten MAJ cells in the queue-level smoother's threshold add, 817 ps of arrival with about 12 ps of wire, so it is set by synthesis, not placement: three target densities (0.60, 0.64, 0.68) gave -136.9, -47.3 and -52.9 ps. Revision A's synthesis of the same RTL placed at +16.6 ps. The next step is at synthesis and needs the top built again (runs/2026-12-26-revision-c-hold.rst).
-- Hold buffers: 5,026 against the aim of half of revision A's 6,742 (pending row `revc_hold_buffers`). Ordering the chains by clock leaf took the scan inputs' share from 2,566 to 681. Most of the rest delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
-- Hold: release 1.1's revision C signs off at +1.0 ps, under revision A's +6.3 ps. Its worst paths ran from the descriptor ports into slice 2, where every cell was RVT already. Main's ECO now swaps the balance buffers of slices 1 and 2 and one register leaf faster and keeps 7 ps in hand: in the working build, on the release's route, hold signs off at +6.9 ps and setup at +10.7 ps (runs/2026-12-26-revision-c-hold.rst). That layout is not in a release.
+- Placed timing: release 1.1's revision C places at -47.3 ps against the plan's -42 ps. Its worst placed path was a ripple carry of ten MAJ cells that ABC made of the smoother's parallel-prefix add in the flat top, which three target densities could not close (-136.9, -47.3, -52.9 ps). Main's synthesis maps the smoother in an ABC run of its own, and the top places at -18.8 ps (runs/2026-12-26-revision-c-placed-timing.rst). It is not in a release.
+- Hold buffers: 5,026 in release 1.1 and 4,887 in main's working build, against the aim of half of revision A's 6,742 (pending row `revc_hold_buffers`). Ordering the chains by clock leaf took the scan inputs' share from 2,566 to 681. Most of the rest delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
+- Hold: release 1.1's revision C signs off at +1.0 ps, under revision A's +6.3 ps. Its worst paths ran from the descriptor ports into slice 2, where every cell was RVT already. Main's ECO swaps the buffers that feed only slices faster, and keeps 7 ps in hand: on release 1.1's route it signed off at +6.9 ps (runs/2026-12-26-revision-c-hold.rst), and on the route of main's synthesis at +7.2 ps with setup +10.6 ps (runs/2026-12-26-revision-c-placed-timing.rst). Neither layout is in a release.
 - The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout (36 nm higher at the north edge), so `scripts/lef_compare.py --new-layout` checks it.
 
 Flat timing. Revision C's flat timing with the revision B slices first failed setup at SS by 16.8 ps, on report-input paths whose port reference arrives 28.7 ps later in flat timing than in the top's own, and then by 16.3 ps on a slice output whose timing view is 26.4 ps short of the slice's own path. Revision C's timing ECO now gives every input-port and slice-output path 40 ps of setup margin by threshold swaps that keep the hold margin at FF, and flat timing passes at +6.3 ps and +5.3 ps (runs/2026-12-25-revision-c-top.rst, and the release run). Revisions A and B's ECOs are unchanged, since their layouts must equal release 1.0's; their flat runs pass at +6.4 and +5.6 ps.
@@ -115,7 +115,9 @@ Flat timing. Revision C's flat timing with the revision B slices first failed se
 - The top's drop figure depends on the slice's abstract listing its supply straps as pieces centred on the top's M6 crossings, because sign-off joins a block's current at the middle of each supply pin shape. With whole straps the same layout read 4.9% in an earlier whole run (Implementation plan, Power grid).
 - The crossing exceptions of revisions A and B name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints). Revision C's name the 26 and 18 launching registers, and its constraints stop on a count that differs.
 - Mutants: the official draw passes at both tops, and with `--seed 2` and `--seed 3` revision C's bench catches 24 and 23 of 30, under the bar of 26; every survivor of those draws is in logic that revision B already had.
-- Placed slack of nearly equal netlists moves by 30 to 80 ps: the top's placed margin of about 16 ps rests on one synthesis result.
+- Placed slack of nearly equal netlists moves by 30 to 80 ps: the top's placed margin of about 16 ps rests on one synthesis result, and so does revision C's -18.8 ps. Revision C's flat synthesis of the same smoother RTL gave a path 115 ps slower than revision A's.
+- The slice's view gave `upd_valid` into slice 3's update clock gate at least 50.4 ps more setup than flat timing found (release 1.2 attempt: at least 46.6 ps in the view, -3.8 ps flat); revision C's ECO keeps 60 ps on the paths into the slices for it. The cause was not found.
+- `make respin_slice` and `make respin_slice_views` on an empty build folder stop for want of revision A's slice GDS and abstract: run `make gds views LEVEL=aps_slice` first. `make signoff` orders these steps itself.
 - The slice's timing view gives the arc from `clk` to `dec_valid` at SS as 591.2 ps in the top's timing; in flat timing the slice's own register and logic reach that pin 26.4 ps later. Its cause was not found. An integrator who times the top from the views alone sees slice-output paths up to about 26 ps better than they are; flat timing, which the project runs on every top, shows them, and revision C keeps 40 ps of margin on them.
 
 ## Using the repository
