@@ -93,7 +93,7 @@ In the working build, on the release 1.2 attempt's route with this ECO:
    figures: synth_cells=28245 cell_area_um2=5621.9 wire_length_um=3.1092e+05 power_mw=266.43
             setup_slack_ns=0.010582 hold_slack_ns=0.007187 timed_endpoints=25090 exceptions=14 excepted_endpoints=4682
 
-``--record`` wrote revision C's figures into runs/signoff.csv, so the ``record`` check was not compared in this run; the release 1.2 attempt had failed it against the flat synthesis's figures. Setup is +10.6 ps at SS and hold +7.2 ps at FF, both at or over revision A's +10.1 ps and +6.3 ps. Static drop 1.368% on VDD and 1.303% on VSS (limit 2%), port register skew 14.4 ps (limit 41.65 ps). The excepted endpoints are 4,682, two more than release 1.1's 4,680; their split by mode was not read.
+``--record`` wrote revision C's figures into runs/signoff.csv, so the ``record`` check was not compared in this run; the release 1.2 attempt had failed it against the flat synthesis's figures. After the commit of the renewed file, ``signoff run signoff/aps_top_revc.toml`` on the same build ended ``SIGNOFF PASS aps_top_revc: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, with the same figures. Setup is +10.6 ps at SS and hold +7.2 ps at FF, both at or over revision A's +10.1 ps and +6.3 ps. Static drop 1.368% on VDD and 1.303% on VSS (limit 2%), port register skew 14.4 ps (limit 41.65 ps). The excepted endpoints are 4,682, two more than release 1.1's 4,680; their split by mode was not read.
 
 The project's own checks on the same database: ``make flat_timing`` with the revision B slices, setup +5.3 ps at SS and hold +3.0 ps at FF (pass); SLVT 1.7%; spares 1,694, 4.23% of instances (4.46% without taps), worst reach 10.3 um; the scan shift simulation passes 21 of 21 chains; the four-state reset check of the final netlist passes. The floorplan, crossings and RTL reset checks passed in the release 1.2 attempt on the same placement and route, which the ECO does not change, and were not run again.
 

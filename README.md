@@ -12,7 +12,7 @@ The picture is the whole block from the final databases of the whole run (runs/a
 
 Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
 
-Main has moved on from release 1.1 for revision C only; revisions A and B are unchanged. Revision C's synthesis now maps the queue-level smoother in an ABC run of its own, and its top places at -18.8 ps, inside the plan's -42 ps (runs/2026-12-26-revision-c-placed-timing.rst). Its timing ECO clocks the slices earlier through every buffer that feeds only slices, keeps 60 ps of setup on the paths into the slices and 7 ps of hold in hand (runs/2026-12-26-revision-c-hold.rst and the placed-timing record). A release run of that synthesis from an empty build folder (1d8bc63) failed on revision C: its sign-off read hold -0.2 ps and an outdated record, and flat timing failed by 3.8 ps (runs/2026-12-26-release-1-2-attempt.rst). On that run's route, with main's ECO, revision C in the working build signs off at setup +10.6 ps and hold +7.2 ps (SIGNOFF PASS, 29 checks, with its figures renewed by `--record`), with flat timing at +5.3 ps setup and +3.0 ps hold. That layout is not in a release; release 1.2 is not made, and the table gives release 1.1's figures.
+Main has moved on from release 1.1 for revision C only; revisions A and B are unchanged. Revision C's synthesis now maps the queue-level smoother in an ABC run of its own, and its top places at -18.8 ps, inside the plan's -42 ps (runs/2026-12-26-revision-c-placed-timing.rst). Its timing ECO clocks the slices earlier through every buffer that feeds only slices, keeps 60 ps of setup on the paths into the slices and 7 ps of hold in hand (runs/2026-12-26-revision-c-hold.rst and the placed-timing record). A release run of that synthesis from an empty build folder (1d8bc63) failed on revision C: its sign-off read hold -0.2 ps and an outdated record, and flat timing failed by 3.8 ps (runs/2026-12-26-release-1-2-attempt.rst). On that run's route, with main's ECO, revision C in the working build signs off at setup +10.6 ps and hold +7.2 ps (SIGNOFF PASS, 30 checks, in a run after its figures were renewed by `--record`), with flat timing at +5.3 ps setup and +3.0 ps hold. That layout is not in a release; release 1.2 is not made, and the table gives release 1.1's figures.
 
 | Release 1.1 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
 |---|---|---|---|---|---|
