@@ -46,7 +46,8 @@
       "+test=fallbacks",
       "+test=resets",
       "+test=startup",
-      "+test=tables"
+      "+test=tables",
+      "+test=refresh"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,7 +48,8 @@
       "+test=startup",
       "+test=tables",
       "+test=drop_seen",
-      "+test=drop_meeting"
+      "+test=drop_meeting",
+      "+test=refresh"
     ]
   },
   "spec": "doc/interface.rst",

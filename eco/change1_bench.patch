@@ -1,8 +1,7 @@
 diff --git a/model/aps_model.py b/model/aps_model.py
-index d01b983..ae19219 100644
 --- a/model/aps_model.py
 +++ b/model/aps_model.py
-@@ -192,12 +192,14 @@ def pick_from_sums(sums, value):
+@@ -192,12 +192,14 @@
      raise ValueError("draw not below the total")
  
  
@@ -18,7 +17,7 @@ index d01b983..ae19219 100644
          return fallback, "zero_total"
      return pick_from_sums(sums, value), "draw"
  
-@@ -223,9 +225,12 @@ class Lookup:
+@@ -223,9 +225,12 @@
  class SliceModel:
      """Cycle model of aps_slice at its ports."""
  
@@ -32,7 +31,7 @@ index d01b983..ae19219 100644
          self.cycle = 0
          self.rst_q = 0
          self.stats = {}
-@@ -332,6 +337,7 @@ class SliceModel:
+@@ -332,6 +337,7 @@
                  lookup.fallback,
                  lookup.sums,
                  lookup.value,
@@ -41,7 +40,6 @@ index d01b983..ae19219 100644
              self._count(lookup.reason)
  
 diff --git a/model/gen_slice_vectors.py b/model/gen_slice_vectors.py
-index 9d0561b..1861aa8 100644
 --- a/model/gen_slice_vectors.py
 +++ b/model/gen_slice_vectors.py
 @@ -1,6 +1,7 @@
@@ -52,7 +50,7 @@ index 9d0561b..1861aa8 100644
  import os
  import random
  import sys
-@@ -63,11 +64,13 @@ def pack(fields, values):
+@@ -63,11 +64,13 @@
  
  
  class VectorFile:
@@ -67,7 +65,7 @@ index 9d0561b..1861aa8 100644
          self.rng = random.Random(seed)
          self.lines = []
          self.tag = 0
-@@ -94,7 +97,7 @@ class VectorFile:
+@@ -94,7 +97,7 @@
              self.cycle(dict(held, rst_n=0))
  
      def write(self):
@@ -76,7 +74,7 @@ index 9d0561b..1861aa8 100644
          with open(path, "w") as handle:
              handle.write(HEADER + "\n")
              for word in self.lines:
-@@ -102,7 +105,7 @@ class VectorFile:
+@@ -102,7 +105,7 @@
              handle.write("%0128x\n" % END_MARKER)
          print("%s: %d cycles" % (self.name, len(self.lines)))
          stats = self.model.stats
@@ -85,7 +83,7 @@ index 9d0561b..1861aa8 100644
          print("  " + ", ".join("%s %d" % (key, stats.get(key, 0)) for key in keys))
          buckets = [stats.get("bucket%d" % bucket, 0) for bucket in range(8)]
          print("  bucket reads " + " ".join(str(count) for count in buckets))
-@@ -192,7 +195,7 @@ class VectorFile:
+@@ -192,7 +195,7 @@
          return rng.randrange(0x27, 0x40), rng.getrandbits(16)
  
      def traffic(self, cycles, desc_rate=0.85, update_rate=0.35, level_rate=0.3, config_rate=0.08,
@@ -94,7 +92,7 @@ index 9d0561b..1861aa8 100644
          rng = self.rng
          if configs is None:
              configs = self.random_config
-@@ -221,7 +224,7 @@ class VectorFile:
+@@ -221,7 +224,7 @@
                      update_group = rng.choice(HOT_GROUPS)
                  inputs["upd_valid"] = 1
                  inputs["upd_group"] = update_group
@@ -103,7 +101,7 @@ index 9d0561b..1861aa8 100644
                  if rng.random() < 0.4:
                      self.next_group = update_group
              elif rng.random() < 0.2:
-@@ -447,12 +450,86 @@ def slice_id2():
+@@ -447,12 +450,86 @@
      bench.write()
  
  
@@ -196,10 +194,9 @@ index 9d0561b..1861aa8 100644
  
  if __name__ == "__main__":
 diff --git a/model/test_model.py b/model/test_model.py
-index 8229da3..30e7eef 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -74,6 +74,15 @@ class DecisionTest(unittest.TestCase):
+@@ -74,6 +74,15 @@
          self.assertEqual(aps.select(1, 9, True, 4, sums, 0), (9, "hash"))
          self.assertEqual(aps.select(1, 9, False, 4, sums, 0), (4, "hash_fallback"))
  
@@ -216,10 +213,9 @@ index 8229da3..30e7eef 100644
  class LfsrTest(unittest.TestCase):
  
 diff --git a/tb/aps_slice_tb.sv b/tb/aps_slice_tb.sv
-index 26a0f95..9f1165a 100644
 --- a/tb/aps_slice_tb.sv
 +++ b/tb/aps_slice_tb.sv
-@@ -303,11 +303,11 @@ module aps_slice_tb;
+@@ -303,11 +303,11 @@
          end
      endtask
  
@@ -233,7 +229,7 @@ index 26a0f95..9f1165a 100644
              lookup_uplink[slot] = lookup_pick[slot];
          end else if (lookup_eligible[slot][hash]) begin
              lookup_uplink[slot] = hash;
-@@ -867,7 +867,7 @@ module aps_slice_tb;
+@@ -867,7 +867,7 @@
          end
          check_batch("no uplink enabled");
  
@@ -242,7 +238,7 @@ index 26a0f95..9f1165a 100644
          for (int q = 0; q < 16; q++) begin
              write_register(ADDR_WQ + 6'(q), 16'd0);
          end
-@@ -875,7 +875,9 @@ module aps_slice_tb;
+@@ -875,7 +875,9 @@
          write_register(ADDR_ENABLE_HI, 16'hFFFF);
          idle(8);
          for (int count = 0; count < 16; count++) begin
@@ -253,7 +249,7 @@ index 26a0f95..9f1165a 100644
          end
          check_batch("zero total");
          write_register(ADDR_ENABLE_LO, 16'h0000);
-@@ -913,6 +915,265 @@ module aps_slice_tb;
+@@ -913,6 +915,265 @@
          drain_pipeline();
      endtask
  
@@ -519,7 +515,7 @@ index 26a0f95..9f1165a 100644
      // run the four slice_id values on identical traffic
      task automatic test_slice_ids();
          logic [4:0] sequence_uplinks [4][64];
-@@ -1637,6 +1898,7 @@ module aps_slice_tb;
+@@ -1637,6 +1898,7 @@
              "inflight": test_inflight();
              "random": test_random();
              "workload": test_workload();
@@ -528,10 +524,9 @@ index 26a0f95..9f1165a 100644
          endcase
  
 diff --git a/tb/aps_top_tb.sv b/tb/aps_top_tb.sv
-index 017b640..485ee1a 100644
 --- a/tb/aps_top_tb.sv
 +++ b/tb/aps_top_tb.sv
-@@ -570,8 +570,10 @@ module aps_top_tb;
+@@ -599,8 +599,10 @@
              weight[i] = w_lo;
              total += w_lo;
          end
@@ -543,24 +538,7 @@ index 017b640..485ee1a 100644
          end
          if (!allowed[uplink]) begin
              fail($sformatf("slice %0d tag %h group %0d: uplink %0d not allowed (allowed %h, enable %h)",
-@@ -617,6 +619,7 @@ module aps_top_tb;
-     int          desc_len_lo = 0;
-     int          desc_len_hi = 16383;
-     bit          desc_same = 1'b0;
-+    bit          desc_hash_zero = 1'b0;
-     bit          desc_by_index = 1'b0;
-     int          desc_index_map [16];
-     logic [15:0] next_tag [SLICES];
-@@ -649,7 +652,7 @@ module aps_top_tb;
-                 e.group = 8'(desc_index_map[e.group % 16]);
-             end
-             e.length = 14'($urandom_range(desc_len_hi, desc_len_lo));
--            e.entropy = $urandom;
-+            e.entropy = desc_hash_zero ? 32'($urandom_range(65535 / UPLINKS, 0) * UPLINKS) : $urandom;
-         end
-         e.tag = next_tag[s];
-         next_tag[s] = next_tag[s] + 16'd1;
-@@ -1658,6 +1661,17 @@ module aps_top_tb;
+@@ -1719,6 +1721,17 @@
          end
      endtask
  
@@ -578,7 +556,7 @@ index 017b640..485ee1a 100644
      task automatic test_reports();
          logic [1:0] orders [6][3] = '{'{2'b01, 2'b10, 2'b11}, '{2'b01, 2'b11, 2'b10}, '{2'b10, 2'b01, 2'b11},
                                       '{2'b10, 2'b11, 2'b01}, '{2'b11, 2'b01, 2'b10}, '{2'b11, 2'b10, 2'b01}};
-@@ -1728,11 +1742,11 @@ module aps_top_tb;
+@@ -1789,11 +1802,11 @@
          for (int g = 16; g < 40 + rolled; g++) begin
              check_seen(g, 32'd1 << expect_uplink[g], "single report");
          end
@@ -592,7 +570,7 @@ index 017b640..485ee1a 100644
  
          counter_read(REG_ACCEPTED, accepted);
          counter_read(REG_DROPPED, dropped);
-@@ -1810,6 +1824,8 @@ module aps_top_tb;
+@@ -1870,6 +1883,8 @@
          int tries;
          logic [31:0] chosen;
  
@@ -601,7 +579,7 @@ index 017b640..485ee1a 100644
          power_on();
          weights_only_quality15();
          rows_set(0, 255, 0, 8);
-@@ -2053,8 +2069,8 @@ module aps_top_tb;
+@@ -2187,8 +2202,8 @@
          for (int g = 0; g < ROWS + rolled; g++) begin
              all |= seen_any(g);
          end
@@ -612,7 +590,7 @@ index 017b640..485ee1a 100644
          end
  
          // k = 0
-@@ -2215,7 +2231,7 @@ module aps_top_tb;
+@@ -2349,7 +2364,7 @@
          wait_cycles(300);
  
          // zero weights
@@ -621,7 +599,7 @@ index 017b640..485ee1a 100644
          slice_write(-1, SR_CONTROL, 16'h0000);
          weights_flat(0);
          slice_write(-1, SR_ENABLE_LO, 16'hffe0);
-@@ -2227,8 +2243,8 @@ module aps_top_tb;
+@@ -2361,8 +2376,8 @@
          for (int g = 0; g < ROWS + rolled; g++) begin
              all |= seen_any(g);
          end

@@ -1,8 +1,7 @@
 diff --git a/tb/aps_top_tb.sv b/tb/aps_top_tb.sv
-index 485ee1a..7ffd029 100644
 --- a/tb/aps_top_tb.sv
 +++ b/tb/aps_top_tb.sv
-@@ -980,6 +980,8 @@ module aps_top_tb;
+@@ -1034,6 +1034,8 @@
      longint      req_taken_ring [REQUESTS];
      bit          req_in_request_slot [REQUESTS];
      longint      req_sent [REQUESTS];
@@ -11,7 +10,7 @@ index 485ee1a..7ffd029 100644
      longint      req_done_ring [REQUESTS];
      bit          ring_armed = 1'b0;
      int          next_id = 0;
-@@ -1113,11 +1115,13 @@ module aps_top_tb;
+@@ -1167,11 +1169,13 @@
                  end
              end
          end
@@ -25,7 +24,7 @@ index 485ee1a..7ffd029 100644
              if (req_retries[last_id] > 2000) begin
                  fail($sformatf("request %h retried 2000 times", last_frame));
                  $display("BENCH FAIL");
-@@ -1771,7 +1775,7 @@ module aps_top_tb;
+@@ -1831,7 +1835,7 @@
          full_seen = 1'b0;
          for (int sample = 0; sample < 4 + rolled; sample++) begin
              reg_read(REG_STATUS, status);
@@ -34,7 +33,7 @@ index 485ee1a..7ffd029 100644
                  fail($sformatf("STATUS %h during a flood, expected READY and not QUEUE_EMPTY", status));
              end
              full_seen = full_seen | status[2];
-@@ -1782,7 +1786,7 @@ module aps_top_tb;
+@@ -1842,7 +1846,7 @@
          wait_cycles(100);
          report_stream = 0;
          wait_queue_empty();
@@ -43,11 +42,10 @@ index 485ee1a..7ffd029 100644
          counter_read(REG_ACCEPTED, accepted);
          counter_read(REG_DROPPED, dropped);
          counter_read(REG_MERGED, merged);
-@@ -2817,6 +2821,314 @@ module aps_top_tb;
-         startup_once(31, "core reset");
+@@ -3454,6 +3458,303 @@
      endtask
  
-+    // ------------------------------------------------------------------
+     // ------------------------------------------------------------------
 +    // Runs: DROP_SEEN
 +    // ------------------------------------------------------------------
 +
@@ -151,17 +149,6 @@ index 485ee1a..7ffd029 100644
 +    int  access_delay;
 +    int  counter_delay;
 +    int  first_drop_after;
-+
-+    task automatic wait_label(input longint label, input string what);
-+        if (lab >= label) begin
-+            fail($sformatf("%s: cycle %0d already passed (now %0d)", what, label, lab));
-+            return;
-+        end
-+        while (lab < label) begin
-+            @(negedge clk);
-+            #0.05;
-+        end
-+    endtask
 +
 +    // first label at or after label at which a frame enters the ring node
 +    function automatic longint ring_slot(input longint label);
@@ -355,12 +342,13 @@ index 485ee1a..7ffd029 100644
 +        end
 +    endtask
 +
-     // ------------------------------------------------------------------
++    // ------------------------------------------------------------------
      // Main sequence
      // ------------------------------------------------------------------
-@@ -2873,6 +3185,14 @@ module aps_top_tb;
-                 watchdog_cycles = 20000;
-                 test_startup();
+ 
+@@ -3517,6 +3818,14 @@
+                 watchdog_cycles = 90000;
+                 test_refresh();
              end
 +            "drop_seen": begin
 +                watchdog_cycles = 40000;

@@ -1,12 +1,25 @@
 # Floorplan, power grid, placement and the slice's views
 
 FLOORPLAN_UTIL ?= 0.46
-PLACE_DENSITY ?= 0.60
 SLICE_DIR := $(BUILD)/aps_slice
 FUNC_SDC := sdc/$(LEVEL).func.sdc
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-LATE_SCRIPTS := flow/pnr/corners.tcl flow/pnr/cts.tcl flow/pnr/route.tcl flow/pnr/final.tcl flow/pnr/eco.tcl flow/pnr/eco_apply.tcl flow/pnr/abstract.tcl
-PNR_SCRIPTS := flow/pnr.mk flow/platform.tcl $(wildcard flow/scan/*.tcl) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/pnr/*.tcl))
+
+# The slice's scripts are in flow/pnr and flow/scan. The top's are in flow/top: its sixth SRAM,
+# scan chains ordered by clock leaf at the tree stage and a timing ECO that also swaps clock
+# buffers need their own, and the slice's stay as they were laid out.
+ifeq ($(LEVEL),aps_top)
+PNR_DIR := flow/top/pnr
+SCAN_DIR := flow/top/scan
+PLACE_DENSITY ?= 0.64
+else
+PNR_DIR := flow/pnr
+SCAN_DIR := flow/scan
+PLACE_DENSITY ?= 0.60
+endif
+
+LATE_SCRIPTS := $(addprefix $(PNR_DIR)/,corners.tcl cts.tcl route.tcl final.tcl eco.tcl eco_apply.tcl abstract.tcl)
+PNR_SCRIPTS := flow/pnr.mk flow/platform.tcl $(wildcard $(SCAN_DIR)/*.tcl) $(filter-out $(LATE_SCRIPTS),$(wildcard $(PNR_DIR)/*.tcl))
 PNR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS)
 PNR_ENV = LEVEL=$(LEVEL) LEVEL_DIR=$(LEVEL_DIR) LIB_CACHE=$(LIB_CACHE) SDC=$(FUNC_SDC) \
     SLICE_LEF=$(SLICE_DIR)/aps_slice.lef SLICE_LIB=$(SLICE_DIR)/aps_slice_SS.lib \
@@ -40,13 +53,14 @@ $(LEVEL_DIR)/2_floorplan.inputs: FORCE
 	$(call write_input_hash,$@,$(PNR_SCRIPTS) $(SLICE_VIEWS),$(LEVEL) $(FLOORPLAN_UTIL))
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/1_synth.v $(LEVEL_DIR)/2_floorplan.inputs $(SLICE_VIEWS) | platform
-	$(call run_stage,2_floorplan,flow/pnr/floorplan.tcl,NETLIST=$<)
+	$(call run_stage,2_floorplan,$(PNR_DIR)/floorplan.tcl,NETLIST=$<)
 
 $(LEVEL_DIR)/3_place.inputs: FORCE
 	$(call write_input_hash,$@,$(PNR_SCRIPTS) $(FUNC_SDC),$(LEVEL) $(PLACE_DENSITY))
 
 $(LEVEL_DIR)/3_place.odb: $(LEVEL_DIR)/2_floorplan.odb $(LEVEL_DIR)/3_place.inputs $(FUNC_SDC)
-	$(call run_stage,3_place,flow/pnr/place.tcl)
+	$(call run_stage,3_place,$(PNR_DIR)/place.tcl)
+	$(if $(filter aps_top,$(LEVEL)),cp $(LEVEL_DIR)/reports/scan_chains.txt $(LEVEL_DIR)/reports/3_place_scan_chains.txt)
 
 # picture of the placed level, and a small one for the README
 layout_image: $(LEVEL_DIR)/3_place.png
@@ -79,19 +93,21 @@ final: $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.gds
 gds: $(LEVEL_DIR)/6_final.gds
 
 $(LEVEL_DIR)/4_cts.inputs: FORCE
-	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/cts.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL))
+	$(call write_input_hash,$@,flow/platform.tcl $(PNR_DIR)/read_views.tcl $(PNR_DIR)/corners.tcl $(PNR_DIR)/cts.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL))
 
+# The top's tree stage orders the core chains again by clock leaf, so it starts from the chains of placement.
 $(LEVEL_DIR)/4_cts.odb: $(LEVEL_DIR)/3_place.odb $(LEVEL_DIR)/4_cts.inputs
-	$(call run_stage,4_cts,flow/pnr/cts.tcl)
+	$(if $(filter aps_top,$(LEVEL)),cp $(LEVEL_DIR)/reports/3_place_scan_chains.txt $(LEVEL_DIR)/reports/scan_chains.txt)
+	$(call run_stage,4_cts,$(PNR_DIR)/cts.tcl)
 	$(PYTHON) scripts/slvt_share.py $(LEVEL_DIR)/4_cts.def --limit $(SLVT_LIMIT_PCT)
 
 $(LEVEL_DIR)/5_route.inputs: FORCE
-	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/route.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
+	$(call write_input_hash,$@,flow/platform.tcl $(PNR_DIR)/read_views.tcl $(PNR_DIR)/corners.tcl $(PNR_DIR)/route.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
 
 # The top's route stage lists every net with a stretch over the slices' band longer than the
 # repair's 150 um wire limit (scripts/slice_crossings.py); the whole sign-off run fails on one.
 $(LEVEL_DIR)/5_route.odb: $(LEVEL_DIR)/4_cts.odb $(LEVEL_DIR)/5_route.inputs
-	$(call run_stage,5_route,flow/pnr/route.tcl)
+	$(call run_stage,5_route,$(PNR_DIR)/route.tcl)
 	$(if $(filter aps_top,$(LEVEL)),@DB=$@ ROUTED=1 REPORT=$(LEVEL_DIR)/reports/5_route_crossings.rpt \
 	    openroad -python -exit -no_init scripts/slice_crossings.py > $(LEVEL_DIR)/5_route_crossings.log 2>&1; \
 	    status=$$?; grep -v '^  ' $(LEVEL_DIR)/reports/5_route_crossings.rpt 2>/dev/null || tail -5 $(LEVEL_DIR)/5_route_crossings.log; \
@@ -104,10 +120,10 @@ slice_crossings:
 	DB=$(CROSSINGS_DB) ROUTED=1 openroad -python -exit -no_init scripts/slice_crossings.py
 
 $(LEVEL_DIR)/6_final.inputs: FORCE
-	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/final.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL))
+	$(call write_input_hash,$@,flow/platform.tcl $(PNR_DIR)/read_views.tcl $(PNR_DIR)/corners.tcl $(PNR_DIR)/final.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL))
 
 $(LEVEL_DIR)/6_final.odb: $(LEVEL_DIR)/5_route.odb $(LEVEL_DIR)/6_final.inputs
-	$(call run_stage,6_final,flow/pnr/final.tcl)
+	$(call run_stage,6_final,$(PNR_DIR)/final.tcl)
 	$(PYTHON) scripts/slvt_share.py $(LEVEL_DIR)/6_final.def --limit $(SLVT_LIMIT_PCT)
 
 $(LEVEL_DIR)/6_final.def $(LEVEL_DIR)/6_final.v $(LEVEL_DIR)/6_final.spef: $(LEVEL_DIR)/6_final.odb
@@ -134,7 +150,7 @@ eco: $(LEVEL_DIR)/6_eco.done
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(LEVEL)
 
 $(LEVEL_DIR)/6_eco.inputs: FORCE
-	$(call write_input_hash,$@,flow/platform.tcl flow/pnr/read_views.tcl flow/pnr/corners.tcl flow/pnr/eco.tcl flow/pnr/eco_apply.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
+	$(call write_input_hash,$@,flow/platform.tcl $(PNR_DIR)/read_views.tcl $(PNR_DIR)/corners.tcl $(PNR_DIR)/eco.tcl $(PNR_DIR)/eco_apply.tcl $(FUNC_SDC) $(LATE_VIEWS),$(LEVEL) $(THREADS))
 
 # The ECO chooses threshold swaps in one session and makes them in a second one. It rewrites
 # 6_final.odb, so the final stage's database is kept as 6_final_pre_eco.odb only when the
@@ -144,9 +160,9 @@ $(LEVEL_DIR)/6_eco.done: $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_eco.inputs | pl
 	    echo "eco: keeping the final stage's database as 6_final_pre_eco.odb"; \
 	    cp -p $(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final_pre_eco.odb; \
 	fi
-	$(call run_stage,6_eco,flow/pnr/eco.tcl,ECO_SPEF_DIR=$$(cmp -s $(ECO_SIGNOFF_DIR)/layout/final.odb $(LEVEL_DIR)/6_final_pre_eco.odb \
+	$(call run_stage,6_eco,$(PNR_DIR)/eco.tcl,ECO_SPEF_DIR=$$(cmp -s $(ECO_SIGNOFF_DIR)/layout/final.odb $(LEVEL_DIR)/6_final_pre_eco.odb \
 	    && [ -f $(ECO_SIGNOFF_DIR)/parasitics/FF.spef ] && echo $(ECO_SIGNOFF_DIR)/parasitics))
-	$(call run_stage,6_eco_apply,flow/pnr/eco_apply.tcl)
+	$(call run_stage,6_eco_apply,$(PNR_DIR)/eco_apply.tcl)
 	$(PYTHON) scripts/slvt_share.py $(LEVEL_DIR)/6_final.def --limit $(SLVT_LIMIT_PCT)
 	touch $@
 
@@ -171,10 +187,10 @@ $(LEVEL_DIR)/$(LEVEL).%.sdc: sdc/$(LEVEL).%.sdc
 ABSTRACT_SOURCE ?= 3_place
 
 $(LEVEL_DIR)/abstract.inputs: FORCE
-	$(call write_input_hash,$@,flow/pnr/abstract.tcl $(FUNC_SDC) $(LATE_VIEWS),$(ABSTRACT_SOURCE))
+	$(call write_input_hash,$@,$(PNR_DIR)/abstract.tcl $(FUNC_SDC) $(LATE_VIEWS),$(ABSTRACT_SOURCE))
 
 $(LEVEL_DIR)/$(LEVEL)_%.lib: $(LEVEL_DIR)/$(ABSTRACT_SOURCE).odb $(LEVEL_DIR)/abstract.inputs
-	$(call run_stage,4_abstract_$*,flow/pnr/abstract.tcl,CORNER=$* VIEW_SDC=$(FUNC_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+	$(call run_stage,4_abstract_$*,$(PNR_DIR)/abstract.tcl,CORNER=$* VIEW_SDC=$(FUNC_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
 ifeq ($(LEVEL),aps_slice)
 abstract: $(LEVEL_DIR)/aps_slice.lef $(LEVEL_DIR)/aps_slice_SS.lib $(LEVEL_DIR)/aps_slice_FF.lib

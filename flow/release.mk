@@ -12,8 +12,11 @@ RELEASE_DEFS := aps_slice/6_final.def aps_top/6_final.def respin/aps_slice/6_fin
 release_reference:
 	$(PYTHON) scripts/compare_release.py extract $(RELEASE_RECORD) --out $(RELEASE_REFERENCE)
 
-# Compare revisions A and B's hand-off netlists and abstracts with release 1.0 and report the
-# other views. Run it after the hand-off: it also records every final DEF's checksum there.
+# Compare revisions A and B's slice netlists and abstracts with release 1.0 and report the other
+# views. The tops of both revisions were laid out again for exact aging after release 1.1, so no
+# release holds them yet. Run it after the hand-off: it also records every final DEF's checksum there.
+RELEASE_LEVELS := aps_slice
+
 release_compare:
 	$(PYTHON) scripts/compare_release.py compare --reference $(RELEASE_REFERENCE) --handoff $(RELEASE_HANDOFF) \
-	    --build $(BUILD) --defs $(RELEASE_DEFS) --manifest $(RELEASE_HANDOFF)/final_defs.sha256
+	    --build $(BUILD) --defs $(RELEASE_DEFS) --manifest $(RELEASE_HANDOFF)/final_defs.sha256 --levels $(RELEASE_LEVELS)

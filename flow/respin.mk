@@ -67,11 +67,11 @@ $(RESPIN_SLICE)/aps_slice.lef: $(RESPIN_SLICE)/aps_slice_SS.lib flow/pnr/lef_pin
 	mv $@.new $@
 
 # Synthesize the patched top with the base's settings, the slice a black box
-$(RESPIN_TOP)/1_synth.v: $(RESPIN_SRC)/.patched $(SLICE_PORTS) flow/synth/synth.tcl flow/platform.tcl | platform
+$(RESPIN_TOP)/1_synth.v: $(RESPIN_SRC)/.patched $(SLICE_PORTS) $(SYNTH_SCRIPT_aps_top) flow/platform.tcl | platform
 	@mkdir -p $(RESPIN_TOP)
 	LEVEL=aps_top RESULT_DIR=$(RESPIN_TOP) RTL_FILES="$(RESPIN_TOP_RTL)" BLACKBOXES="aps_slice" \
 	    THREADS=$(THREADS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" ABC_SCRIPT=$(ABC_SCRIPT_aps_top) \
-	    yosys -q -l $(RESPIN_TOP)/1_synth.log -c flow/synth/synth.tcl
+	    yosys -q -l $(RESPIN_TOP)/1_synth.log -c $(SYNTH_SCRIPT_aps_top)
 
 # Route change 2's edits on the signed-off base top, with the respin slice's abstract and layout
 $(RESPIN_TOP)/6_final.gds: $(BUILD)/aps_top/6_eco.done $(RESPIN_TOP_EDITS) flow/eco/metal_eco.py \
@@ -85,12 +85,12 @@ $(RESPIN_TOP)/6_final.gds: $(BUILD)/aps_top/6_eco.done $(RESPIN_TOP_EDITS) flow/
 # session; its abstract must equal the base's
 RESPIN_TOP_VIEWS := $(foreach corner,SS FF TT,$(RESPIN_TOP)/aps_top_$(corner).lib) $(RESPIN_TOP)/aps_top.lef
 
-$(RESPIN_TOP)/aps_top_%.lib: $(RESPIN_TOP)/6_final.gds $(RESPIN_SLICE_VIEWS) flow/pnr/abstract.tcl sdc/aps_top.func.sdc | platform
+$(RESPIN_TOP)/aps_top_%.lib: $(RESPIN_TOP)/6_final.gds $(RESPIN_SLICE_VIEWS) flow/top/pnr/abstract.tcl sdc/aps_top.func.sdc | platform
 	@echo "respin views: aps_top $*, log in $(RESPIN_TOP)/4_abstract_$*.log"
 	LEVEL=aps_top LEVEL_DIR=$(RESPIN_TOP) LIB_CACHE=$(LIB_CACHE) SDC=sdc/aps_top.func.sdc CORNER=$* \
 	    SLICE_LEF=$(RESPIN_SLICE)/aps_slice.lef SLICE_LIB=$(RESPIN_SLICE)/aps_slice_SS.lib \
 	    VIEW_SDC=sdc/aps_top.func.sdc ABSTRACT_SOURCE=6_final \
-	    $(OPENROAD) flow/pnr/abstract.tcl > $(RESPIN_TOP)/4_abstract_$*.log 2>&1 || { tail -20 $(RESPIN_TOP)/4_abstract_$*.log; exit 1; }
+	    $(OPENROAD) flow/top/pnr/abstract.tcl > $(RESPIN_TOP)/4_abstract_$*.log 2>&1 || { tail -20 $(RESPIN_TOP)/4_abstract_$*.log; exit 1; }
 
 $(RESPIN_TOP)/aps_top.lef: $(RESPIN_TOP)/aps_top_SS.lib flow/pnr/lef_pin_cutouts.py
 	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(RESPIN_TOP)/aps_top_bloated.lef $@.new \

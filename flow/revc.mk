@@ -1,17 +1,17 @@
-# Revision C: exact aging with a refreshed-bit memory at the top (Implementation plan, Revision C).
-# The top alone is built again, from a patched copy of the sources, with its own scripts under
-# flow/revc, which stand outside the base's script hash: editing them reruns nothing of A or B.
-# The four slices are the revision B slice, reused with its layout, abstract and timing views.
+# Revision C: revision B's sources with the top laid out again instead of respun (Implementation
+# plan, Revision C). The top is built from a patched copy of the sources with the top's scripts
+# under flow/top. The four slices are the revision B slice, reused with its layout, abstract and
+# timing views.
 
 REVC_DIR := $(BUILD)/revc
 REVC_SRC := $(REVC_DIR)/src
 REVC_TOP := $(REVC_DIR)/aps_top
 REVC_PATCHES := eco/change1_zero_total_hash.patch eco/change1_bench.patch \
-    eco/change2_drop_seen.patch eco/change2_bench.patch eco/revc_aging.patch eco/revc_bench.patch
+    eco/change2_drop_seen.patch eco/change2_bench.patch
 REVC_SDC := sdc/aps_top_revc.func.sdc
 REVC_SHIFT_SDC := sdc/aps_top_revc.shift.sdc
-REVC_LATE_SCRIPTS := $(addprefix flow/revc/pnr/,corners.tcl cts.tcl route.tcl final.tcl eco.tcl eco_apply.tcl abstract.tcl)
-REVC_EARLY_SCRIPTS := flow/platform.tcl $(filter-out $(REVC_LATE_SCRIPTS),$(wildcard flow/revc/pnr/*.tcl flow/revc/scan/*.tcl))
+REVC_LATE_SCRIPTS := $(addprefix flow/top/pnr/,corners.tcl cts.tcl route.tcl final.tcl eco.tcl eco_apply.tcl abstract.tcl)
+REVC_EARLY_SCRIPTS := flow/platform.tcl $(filter-out $(REVC_LATE_SCRIPTS),$(wildcard flow/top/pnr/*.tcl flow/top/scan/*.tcl))
 REVC_TOP_RTL = $(filter-out $(REVC_SRC)/rtl/slice/%,$(addprefix $(REVC_SRC)/,$(shell $(PYTHON) scripts/design_files.py designs/aps_top.json))) \
     $(SLICE_PORTS)
 REVC_SLICE_VIEWS := $(RESPIN_SLICE)/aps_slice.lef $(RESPIN_SLICE)/aps_slice_SS.lib $(RESPIN_SLICE)/aps_slice_FF.lib \
@@ -49,7 +49,7 @@ define revc_stage
 	echo "$1 $$(( $$(date +%s) - start )) s" | tee -a $(REVC_TOP)/reports/runtime.txt
 endef
 
-# Copy the sources, then apply revision B's series in its order and the aging change
+# Copy the sources, then apply revision B's series in its order
 $(REVC_SRC)/.patched: $(REVC_PATCHES) $(shell find rtl tb model tests -type f -not -name '*.pyc')
 	rm -rf $(REVC_SRC)
 	mkdir -p $(REVC_SRC)
@@ -61,22 +61,22 @@ $(REVC_SRC)/.patched: $(REVC_PATCHES) $(shell find rtl tb model tests -type f -n
 	touch $@
 
 # Synthesis of the patched top with the base's settings, the slice a black box, and the smoother
-# mapped in an ABC run of its own (flow/revc/synth/synth.tcl)
+# mapped in an ABC run of its own (flow/top/synth/synth.tcl)
 $(REVC_TOP)/1_synth.inputs: FORCE $(REVC_SRC)/.patched $(SLICE_PORTS)
-	$(call write_input_hash,$@,$(REVC_TOP_RTL) flow/revc/synth/synth.tcl flow/platform.tcl,aps_top $(CLOCK_PERIOD_PS) $(SYNTH_VT) $(shell yosys -V))
+	$(call write_input_hash,$@,$(REVC_TOP_RTL) flow/top/synth/synth.tcl flow/platform.tcl,aps_top $(CLOCK_PERIOD_PS) $(SYNTH_VT) $(shell yosys -V))
 
 $(REVC_TOP)/1_synth.v: $(REVC_TOP)/1_synth.inputs | platform
 	@mkdir -p $(REVC_TOP)
 	@echo "revc synth: log in $(REVC_TOP)/1_synth.log"
 	LEVEL=aps_top RESULT_DIR=$(REVC_TOP) RTL_FILES="$(REVC_TOP_RTL)" BLACKBOXES="aps_slice" \
 	    THREADS=$(THREADS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" ABC_SCRIPT=$(ABC_SCRIPT_aps_top) \
-	    yosys -q -l $(REVC_TOP)/1_synth.log -c flow/revc/synth/synth.tcl
+	    yosys -q -l $(REVC_TOP)/1_synth.log -c flow/top/synth/synth.tcl
 	$(PYTHON) scripts/slvt_share.py $@ --limit $(SLVT_LIMIT_PCT)
 	$(PYTHON) scripts/cell_count.py $@ $(addprefix --lef ,$(PLATFORM_LEFS)) > $(REVC_TOP)/1_synth.stat
 
 # Each stage is redone when the content of its own scripts, constraints or views changes.
 # The tree stage orders the core chains again by clock leaf, so it starts from the chains of placement.
-REVC_LATE_COMMON := flow/platform.tcl flow/revc/pnr/read_views.tcl flow/revc/pnr/corners.tcl $(REVC_SDC) $(REVC_SLICE_VIEWS)
+REVC_LATE_COMMON := flow/platform.tcl flow/top/pnr/read_views.tcl flow/top/pnr/corners.tcl $(REVC_SDC) $(REVC_SLICE_VIEWS)
 
 $(REVC_TOP)/2_floorplan.inputs: FORCE
 	$(call write_input_hash,$@,$(REVC_EARLY_SCRIPTS) $(REVC_SLICE_VIEWS),$(FLOORPLAN_UTIL))
@@ -85,40 +85,40 @@ $(REVC_TOP)/3_place.inputs: FORCE
 	$(call write_input_hash,$@,$(REVC_EARLY_SCRIPTS) $(REVC_SDC) $(REVC_SLICE_VIEWS),$(REVC_PLACE_DENSITY))
 
 $(REVC_TOP)/4_cts.inputs: FORCE
-	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/cts.tcl,)
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/top/pnr/cts.tcl,)
 
 $(REVC_TOP)/5_route.inputs: FORCE
-	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/route.tcl,$(THREADS))
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/top/pnr/route.tcl,$(THREADS))
 
 $(REVC_TOP)/6_final.inputs: FORCE
-	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/final.tcl,)
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/top/pnr/final.tcl,)
 
 $(REVC_TOP)/6_eco.inputs: FORCE
-	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/revc/pnr/eco.tcl flow/revc/pnr/eco_apply.tcl,$(THREADS))
+	$(call write_input_hash,$@,$(REVC_LATE_COMMON) flow/top/pnr/eco.tcl flow/top/pnr/eco_apply.tcl,$(THREADS))
 
 $(REVC_TOP)/2_floorplan.odb: $(REVC_TOP)/1_synth.v $(REVC_TOP)/2_floorplan.inputs | platform
-	$(call revc_stage,2_floorplan,flow/revc/pnr/floorplan.tcl,NETLIST=$<)
+	$(call revc_stage,2_floorplan,flow/top/pnr/floorplan.tcl,NETLIST=$<)
 
 $(REVC_TOP)/3_place.odb: $(REVC_TOP)/2_floorplan.odb $(REVC_TOP)/3_place.inputs
-	$(call revc_stage,3_place,flow/revc/pnr/place.tcl)
+	$(call revc_stage,3_place,flow/top/pnr/place.tcl)
 	cp $(REVC_TOP)/reports/scan_chains.txt $(REVC_TOP)/reports/3_place_scan_chains.txt
 	$(PYTHON_EXE) scripts/layout_image.py $(REVC_TOP)/3_place.def $(REVC_TOP)/3_place.png --small $(REVC_TOP)/3_place_small.png \
 	    $(addprefix --lef ,$(REVC_LEFS))
 
 $(REVC_TOP)/4_cts.odb: $(REVC_TOP)/3_place.odb $(REVC_TOP)/4_cts.inputs
 	cp $(REVC_TOP)/reports/3_place_scan_chains.txt $(REVC_TOP)/reports/scan_chains.txt
-	$(call revc_stage,4_cts,flow/revc/pnr/cts.tcl)
+	$(call revc_stage,4_cts,flow/top/pnr/cts.tcl)
 	$(PYTHON) scripts/slvt_share.py $(REVC_TOP)/4_cts.def --limit $(SLVT_LIMIT_PCT)
 
 $(REVC_TOP)/5_route.odb: $(REVC_TOP)/4_cts.odb $(REVC_TOP)/5_route.inputs
-	$(call revc_stage,5_route,flow/revc/pnr/route.tcl)
+	$(call revc_stage,5_route,flow/top/pnr/route.tcl)
 	@DB=$@ ROUTED=1 REPORT=$(REVC_TOP)/reports/5_route_crossings.rpt \
 	    openroad -python -exit -no_init scripts/slice_crossings.py > $(REVC_TOP)/5_route_crossings.log 2>&1; \
 	    status=$$?; grep -v '^  ' $(REVC_TOP)/reports/5_route_crossings.rpt 2>/dev/null || tail -5 $(REVC_TOP)/5_route_crossings.log; \
 	    [ $$status -le 1 ] || { echo "slice_crossings could not run"; exit 1; }
 
 $(REVC_TOP)/6_final.odb: $(REVC_TOP)/5_route.odb $(REVC_TOP)/6_final.inputs
-	$(call revc_stage,6_final,flow/revc/pnr/final.tcl)
+	$(call revc_stage,6_final,flow/top/pnr/final.tcl)
 	$(PYTHON) scripts/slvt_share.py $(REVC_TOP)/6_final.def --limit $(SLVT_LIMIT_PCT)
 
 # Timing ECO on the final database, as for the base (threshold swaps in one session, made in a second)
@@ -129,9 +129,9 @@ $(REVC_TOP)/6_eco.done: $(REVC_TOP)/6_final.odb $(REVC_TOP)/6_eco.inputs | platf
 	    echo "revc eco: keeping the final stage's database as 6_final_pre_eco.odb"; \
 	    cp -p $(REVC_TOP)/6_final.odb $(REVC_TOP)/6_final_pre_eco.odb; \
 	fi
-	$(call revc_stage,6_eco,flow/revc/pnr/eco.tcl,ECO_SPEF_DIR=$$(cmp -s $(REVC_ECO_SIGNOFF_DIR)/layout/final.odb $(REVC_TOP)/6_final_pre_eco.odb \
+	$(call revc_stage,6_eco,flow/top/pnr/eco.tcl,ECO_SPEF_DIR=$$(cmp -s $(REVC_ECO_SIGNOFF_DIR)/layout/final.odb $(REVC_TOP)/6_final_pre_eco.odb \
 	    && [ -f $(REVC_ECO_SIGNOFF_DIR)/parasitics/FF.spef ] && echo $(REVC_ECO_SIGNOFF_DIR)/parasitics))
-	$(call revc_stage,6_eco_apply,flow/revc/pnr/eco_apply.tcl)
+	$(call revc_stage,6_eco_apply,flow/top/pnr/eco_apply.tcl)
 	$(PYTHON) scripts/slvt_share.py $(REVC_TOP)/6_final.def --limit $(SLVT_LIMIT_PCT)
 	touch $@
 
@@ -146,10 +146,10 @@ $(REVC_TOP)/6_final.gds: $(REVC_TOP)/6_eco.done flow/pnr/stream_gds.py $(RESPIN_
 # Timing views of revision C's top from its final database and parasitics, one corner a session,
 # and its abstract, whose pins and header must equal the base's: C keeps the outline and pins,
 # and its obstructions follow its own shapes
-$(REVC_TOP)/aps_top_%.lib: $(REVC_TOP)/6_final.gds $(REVC_SLICE_VIEWS) flow/revc/pnr/abstract.tcl $(REVC_SDC) | platform
+$(REVC_TOP)/aps_top_%.lib: $(REVC_TOP)/6_final.gds $(REVC_SLICE_VIEWS) flow/top/pnr/abstract.tcl $(REVC_SDC) | platform
 	@echo "revc views: aps_top $*, log in $(REVC_TOP)/4_abstract_$*.log"
 	$(REVC_ENV) CORNER=$* VIEW_SDC=$(REVC_SDC) ABSTRACT_SOURCE=6_final \
-	    $(OPENROAD) flow/revc/pnr/abstract.tcl > $(REVC_TOP)/4_abstract_$*.log 2>&1 || { tail -20 $(REVC_TOP)/4_abstract_$*.log; exit 1; }
+	    $(OPENROAD) flow/top/pnr/abstract.tcl > $(REVC_TOP)/4_abstract_$*.log 2>&1 || { tail -20 $(REVC_TOP)/4_abstract_$*.log; exit 1; }
 
 $(REVC_TOP)/aps_top.lef: $(REVC_TOP)/aps_top_SS.lib flow/pnr/lef_pin_cutouts.py
 	$(PYTHON) flow/pnr/lef_pin_cutouts.py $(REVC_TOP)/aps_top_bloated.lef $@.new \

@@ -23,11 +23,13 @@ $(SLICE_PORTS): rtl/slice/aps_slice.sv flow/synth.mk
 	@mkdir -p $(dir $@)
 	sed -e '/^);/q' $< | sed -e '/^module aps_slice #(/,/^) (/c module aps_slice (' > $@
 	echo endmodule >> $@
-# ABC script of each level (see flow/synth/synth.tcl)
+# Synthesis script and ABC script of each level. The top's maps its smoother in an ABC run of its own.
+SYNTH_SCRIPT_aps_slice := flow/synth/synth.tcl
+SYNTH_SCRIPT_aps_top := flow/top/synth/synth.tcl
 ABC_SCRIPT_aps_slice := abc_area.script
 ABC_SCRIPT_aps_top := abc_speed.script
 
-SYNTH_INPUTS := designs/$(LEVEL).json $(RTL_FILES) flow/synth.mk flow/synth/synth.tcl flow/platform.tcl \
+SYNTH_INPUTS := designs/$(LEVEL).json $(RTL_FILES) flow/synth.mk $(SYNTH_SCRIPT_$(LEVEL)) flow/platform.tcl \
     $(FLOW_HOME)/scripts/$(ABC_SCRIPT_$(LEVEL))
 SYNTH_SETTINGS := $(LEVEL) $(CLOCK_PERIOD_PS) $(SYNTH_VT) $(BLACKBOXES_$(LEVEL)) $(shell yosys -V)
 
@@ -42,7 +44,7 @@ $(LEVEL_DIR)/1_synth.v: $(LEVEL_DIR)/1_synth.inputs | platform
 	@echo "synth: $(LEVEL) from $(words $(RTL_FILES)) RTL files, log in $(LEVEL_DIR)/1_synth.log"
 	LEVEL=$(LEVEL) RESULT_DIR=$(LEVEL_DIR) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES_$(LEVEL))" \
 	    THREADS=$(THREADS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" ABC_SCRIPT=$(ABC_SCRIPT_$(LEVEL)) \
-	    yosys -q -l $(LEVEL_DIR)/1_synth.log -c flow/synth/synth.tcl
+	    yosys -q -l $(LEVEL_DIR)/1_synth.log -c $(SYNTH_SCRIPT_$(LEVEL))
 	$(PYTHON) scripts/slvt_share.py $@ --limit $(SLVT_LIMIT_PCT)
 
 PLATFORM_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -386,8 +386,13 @@ def decode_report(word):
     return word & 0xFF, (word >> 8) & 0x1F, (word >> 16) & 0xF
 
 
-def aged_row(row):
-    qualities = [max(0, row_quality(row, uplink) - 1) for uplink in range(ROW_UPLINKS)]
+def aged_row(row, kept=0):
+    qualities = []
+    for uplink in range(ROW_UPLINKS):
+        quality = row_quality(row, uplink)
+        if not (kept >> uplink) & 1:
+            quality = max(0, quality - 1)
+        qualities.append(quality)
     return row_from_qualities(qualities)
 
 
@@ -399,15 +404,19 @@ class TableModel:
 
     def reset(self):
         self.rows = [reset_row()] * GROUPS
+        self.refreshed = [0] * GROUPS
 
     def merge(self, group, uplink, quality):
         row = row_with_quality(self.rows[group], uplink, quality)
         self.rows[group] = row
+        self.refreshed[group] |= 1 << uplink
         return group, row
 
     def age(self, group):
-        row = aged_row(self.rows[group])
+        # lower only the entries that no merge wrote since the row's last visit
+        row = aged_row(self.rows[group], self.refreshed[group])
         self.rows[group] = row
+        self.refreshed[group] = 0
         return group, row
 
     def merge_arrival(self, valid, data):

@@ -172,8 +172,10 @@ class TableTest(unittest.TestCase):
         self.assertEqual(aps.row_quality(row, 7), 15)
         self.assertEqual(aps.row_quality(row, 6), 8)
         group, row = table.age(5)
-        self.assertEqual(aps.row_quality(row, 7), 14)
+        self.assertEqual(aps.row_quality(row, 7), 15)
         self.assertEqual(aps.row_quality(row, 6), 7)
+        group, row = table.age(5)
+        self.assertEqual(aps.row_quality(row, 7), 14)
 
     def test_age_floor(self):
         table = aps.TableModel()
@@ -188,6 +190,73 @@ class TableTest(unittest.TestCase):
         self.assertEqual(len(broadcasts), 2)
         self.assertEqual(aps.row_quality(broadcasts[0][1], 3), 11)
         self.assertEqual(aps.row_quality(broadcasts[1][1], 3), 2)
+
+
+class ExactAgingTest(unittest.TestCase):
+
+    def test_merged_entry_kept_once(self):
+        table = aps.TableModel()
+        table.merge(5, 7, 15)
+        group, row = table.age(5)
+        self.assertEqual(aps.row_quality(row, 7), 15)
+        self.assertEqual(aps.row_quality(row, 6), 7)
+        self.assertEqual(table.refreshed[5], 0)
+        group, row = table.age(5)
+        self.assertEqual(aps.row_quality(row, 7), 14)
+        self.assertEqual(aps.row_quality(row, 6), 6)
+
+    def test_merge_after_visit_kept_at_next(self):
+        table = aps.TableModel()
+        table.age(2)
+        table.merge(2, 31, 9)
+        group, row = table.age(2)
+        self.assertEqual(aps.row_quality(row, 31), 9)
+        self.assertEqual(aps.row_quality(row, 0), 6)
+
+    def test_rows_sharing_a_word(self):
+        table = aps.TableModel()
+        table.merge(133, 7, 15)
+        group, row = table.age(5)
+        self.assertEqual(aps.row_quality(row, 7), 7)
+        group, row = table.age(133)
+        self.assertEqual(aps.row_quality(row, 7), 15)
+
+    def test_bits_clear_at_reset(self):
+        table = aps.TableModel()
+        table.merge(9, 3, 12)
+        table.reset()
+        self.assertEqual(table.refreshed, [0] * aps.GROUPS)
+        group, row = table.age(9)
+        self.assertEqual(row, aps.reset_row(7))
+
+    def test_many_merges_before_a_visit(self):
+        table = aps.TableModel()
+        for uplink in range(0, aps.ROW_UPLINKS, 2):
+            table.merge(200, uplink, 4)
+        table.merge(200, 0, 0)
+        group, row = table.age(200)
+        for uplink in range(aps.ROW_UPLINKS):
+            expected = (0 if uplink == 0 else 4) if uplink % 2 == 0 else 7
+            self.assertEqual(aps.row_quality(row, uplink), expected, uplink)
+
+    # Report quality 1 every 2,048 cycles, one cycle ahead of every second ager visit,
+    # with an epoch of 4,096 cycles, and count the cycles at which the slices read 0.
+    def cycles_at_zero(self, epochs=8):
+        table = aps.TableModel()
+        at_zero = 0
+        for cycle in range(4096 * epochs):
+            if cycle % 2048 == 2046:
+                table.merge(20, 5, 1)
+            if cycle % 4096 == 4095:
+                table.age(20)
+            if aps.row_quality(table.rows[20], 5) == 0:
+                at_zero += 1
+        return at_zero
+
+    def test_entry_reported_twice_an_epoch(self):
+        at_zero = self.cycles_at_zero()
+        print("quality 0 in %d of %d cycles" % (at_zero, 8 * 4096))
+        self.assertEqual(at_zero, 0)
 
 
 class RingFrameTest(unittest.TestCase):

@@ -92,19 +92,24 @@ def handoff_name(name):
     return re.sub(r"_(SS|TT|FF)\.spef$", ".spef", name)
 
 
+def held(name, levels):
+    """A netlist or abstract of a level that must equal the release."""
+    return name.endswith(COMPARED) and name.split("/")[1] in levels
+
+
 def compare(arguments):
     reference = read_reference(arguments.reference)
     if not os.path.isdir(arguments.handoff):
         cannot_run(f"no hand-off folder {arguments.handoff}")
     print(f"compare_release: {len(reference)} checksums of release 1.0 from {arguments.reference}, "
-          f"hand-off in {arguments.handoff}", flush=True)
+          f"hand-off in {arguments.handoff}, netlists and abstracts held for {', '.join(arguments.levels)}", flush=True)
     missing = []
     different = []
     reported = {"equal": 0, "differs": 0}
     reported_differ = []
 
     # compare or report each view
-    for name in sorted(reference, key=lambda name: (not name.endswith(COMPARED), name)):
+    for name in sorted(reference, key=lambda name: (not held(name, arguments.levels), name)):
         local = handoff_name(name)
         path = os.path.join(arguments.handoff, local)
         shown = name if local == name else f"{name} (as {os.path.basename(local)})"
@@ -113,7 +118,7 @@ def compare(arguments):
             print(f"  MISSING  {shown}", flush=True)
             continue
         equal = checksum(path) == reference[name]
-        if name.endswith(COMPARED):
+        if held(name, arguments.levels):
             if not equal:
                 different.append(name)
             print(f"  {'equal' if equal else 'DIFFERS':8} {shown}", flush=True)
@@ -144,7 +149,7 @@ def compare(arguments):
     elif os.path.exists(arguments.manifest):
         os.remove(arguments.manifest)
 
-    compared = sum(name.endswith(COMPARED) for name in reference)
+    compared = sum(held(name, arguments.levels) for name in reference)
     if missing:
         print(f"compare_release: FAIL, missing: {', '.join(missing)}")
     if different:
@@ -167,6 +172,8 @@ def main():
     compare_command.add_argument("--build", required=True, help="build folder that the DEF names are relative to")
     compare_command.add_argument("--defs", nargs="+", required=True)
     compare_command.add_argument("--manifest", required=True)
+    compare_command.add_argument("--levels", nargs="+", choices=["aps_slice", "aps_top"], default=["aps_slice", "aps_top"],
+                                 help="levels whose netlists and abstracts must equal the release; the others are reported")
     arguments = parser.parse_args()
     if arguments.command == "extract":
         extract(arguments)

@@ -26,7 +26,8 @@ done
 # The new runs stay out of the designs' run lists, which sign-off caps at twelve.
 slice_new_runs=("+test=zero_total" "+test=vectors +file=@VECTORS@/slice_zero_total.hex")
 top_new_runs=("+test=drop_seen" "+test=drop_meeting")
-revc_patches=(change1_zero_total_hash.patch change1_bench.patch change2_drop_seen.patch change2_bench.patch revc_aging.patch revc_bench.patch)
+revc_patches=(change1_zero_total_hash.patch change1_bench.patch change2_drop_seen.patch change2_bench.patch)
+release_1_1_aging=$root/eco/release_1_1/revc_aging.patch
 vector_files=(slice_random.hex slice_fallbacks.hex slice_inflight.hex slice_id2.hex slice_zero_total.hex)
 
 passed=0
@@ -73,6 +74,22 @@ make_copy() {
             exit 1
         fi
     done
+}
+
+# Put back the master table of release 1.1, which lowered every quality at a visit, by reversing
+# the master table's part of the aging change that release 1.1's revision C applied as a patch
+old_master_table() {
+    local copy=$1
+    echo "== master table of release 1.1 from the reverse of eco/release_1_1/revc_aging.patch"
+    if ! awk '/^diff / { keep = ($0 ~ /rtl\/top\/aps_master_table.sv/) } keep' "$release_1_1_aging" >"$copy/master_table.patch" \
+        || ! grep -q '^+++ b/rtl/top/aps_master_table.sv' "$copy/master_table.patch"; then
+        echo "respin_bench: no master table part in $release_1_1_aging" >&2
+        exit 1
+    fi
+    if ! patch -d "$copy" -p1 -R --batch --no-backup-if-mismatch -i "$copy/master_table.patch"; then
+        echo "respin_bench: the master table part of $release_1_1_aging does not reverse" >&2
+        exit 1
+    fi
 }
 
 # Run the reference model's self-checks in a copy
@@ -302,9 +319,7 @@ if [ "$revision" = A ]; then
     fi
 fi
 
-# Revision C: revision B's series and the aging change, then the R1 run on revisions A and B.
-# The R1 run lives in revision C's bench patch, which applies on top of revision B's bench patches
-# whatever the RTL under them, so revisions A and B run it on their own RTL with revision C's bench.
+# Revision C: revision B's sources, with revision C's own run list
 if [ "$revision" = C ]; then
     copy=$build/revision_c
     echo "respin_bench: revision C in $copy"
@@ -319,16 +334,21 @@ if [ "$revision" = C ]; then
     build_bench "$copy" aps_top
     run_base "$copy" aps_top aps_top_revc
     run_new "$copy" aps_top pass "+test=r1"
+fi
 
-    copy=$build/revision_b_r1
-    echo "respin_bench: the R1 run on revision B's RTL in $copy"
-    make_copy "$copy" change1_zero_total_hash.patch change1_bench.patch change2_drop_seen.patch change2_bench.patch revc_bench.patch
-    build_bench "$copy" aps_top
-    run_new "$copy" aps_top r1 "+test=r1"
-
-    copy=$build/revision_a_r1
-    echo "respin_bench: the R1 run on revision A's RTL in $copy"
-    make_copy "$copy" change1_bench.patch change2_bench.patch revc_bench.patch
+# The R1 run on revision A's or B's sources with the master table of release 1.1, where it must fail
+if [ "$revision" != C ]; then
+    patches=()
+    if [ "$revision" = B ]; then
+        patches=(change1_zero_total_hash.patch change1_bench.patch)
+        if [ "$change1_only" != 1 ]; then
+            patches+=(change2_drop_seen.patch change2_bench.patch)
+        fi
+    fi
+    copy=$build/revision_${revision,,}_r1
+    echo "respin_bench: the R1 run on revision $revision's sources with release 1.1's master table in $copy"
+    make_copy "$copy" "${patches[@]}"
+    old_master_table "$copy"
     build_bench "$copy" aps_top
     run_new "$copy" aps_top r1 "+test=r1"
 fi

@@ -1,6 +1,6 @@
-# Revision C of the top: exact aging with the refreshed-bit memory (Implementation plan, Revision C).
-# The top is built again with its own constraints; the four slices are the revision B slice,
-# reused with its layout, abstract, timing views and its own sign-off run.
+# Revision C of the top: revision B's sources placed and routed again (Implementation plan, Revisions).
+# The top has its own constraints, and the four slices are the revision B slice, reused with its
+# layout, abstract, timing views and its own sign-off run.
 include = ["signoff/aps_top.limits.toml", "signoff/aps_top.common.toml"]
 design = "designs/aps_top_revc.json"
 patience = 4

@@ -1,6 +1,6 @@
 # Placement
 
-source flow/revc/pnr/read_views.tcl
+source flow/top/pnr/read_views.tcl
 set start [clock seconds]
 read_slow_corner
 read_db $level_dir/2_floorplan.odb
@@ -9,7 +9,7 @@ read_db $level_dir/2_floorplan.odb
 # scan_en and test_mode free, so that buffer_ports and repair_design give them a buffer
 # tree. The SDC holds them at 0, and both commands leave a constant net alone.
 if {$level eq "aps_top"} {
-    source flow/revc/pnr/corners.tcl
+    source flow/top/pnr/corners.tcl
     read_flow_sdc 0
 } else {
     read_sdc $::env(SDC)
@@ -45,7 +45,7 @@ foreach net $scan_enable_nets {
 # hold the slice chains' pipeline registers beside their scan ports
 set pipeline_registers {}
 if {$level eq "aps_top"} {
-    source flow/revc/scan/pipeline_registers.tcl
+    source flow/top/scan/pipeline_registers.tcl
     set pipeline_registers [place_pipeline_registers]
 }
 
@@ -61,17 +61,17 @@ foreach net $scan_enable_nets {
 }
 
 # At the top, give each constant load a tie cell of its own beside it, so that no constant net
-# spans the die, and move the cells that make a net cross the slices' band (flow/revc/pnr/strips.tcl).
+# spans the die, and move the cells that make a net cross the slices' band (flow/top/pnr/strips.tcl).
 if {$level eq "aps_top"} {
     repair_tie_fanout -separation 1 $tie_hi_cell/H
     repair_tie_fanout -separation 1 $tie_lo_cell/L
-    source flow/revc/pnr/strips.tcl
+    source flow/top/pnr/strips.tcl
     keep_nets_off_band
 }
 
 # add spares among the placed cells, then stitch the chains through them
-source flow/revc/pnr/spares.tcl
-source flow/revc/scan/stitch_chains.tcl
+source flow/top/pnr/spares.tcl
+source flow/top/scan/stitch_chains.tcl
 puts [format "Spares and chains done at %d s" [expr {[clock seconds] - $start}]]
 
 # repair slew, capacitance and fanout, then legalize

@@ -1,6 +1,6 @@
 # Floorplan
 
-source flow/revc/pnr/read_views.tcl
+source flow/top/pnr/read_views.tcl
 set start [clock seconds]
 
 read_verilog $::env(NETLIST)
@@ -12,7 +12,7 @@ set site_width 0.054
 set row_height 0.27
 
 # swap flops for their scan twins before the area is counted
-source flow/revc/scan/swap_scan_flops.tcl
+source flow/top/scan/swap_scan_flops.tcl
 swap_scan_flops scan_en
 
 # sum standard-cell and macro area of the netlist
@@ -95,8 +95,8 @@ puts [format "Die: %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-source flow/revc/pnr/macros.tcl
-source flow/revc/pnr/pins.tcl
+source flow/top/pnr/macros.tcl
+source flow/top/pnr/pins.tcl
 
 # Hold the top's logic to a fifth of the north channel. The channel carries the
 # broadcast to all four slices, and the placer would otherwise pull the broadcast
@@ -111,7 +111,7 @@ if {$level eq "aps_top"} {
 # rows narrower than 14 um would get no tap, so they are removed
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.0
 
-source flow/revc/pnr/pdn.tcl
+source flow/top/pnr/pdn.tcl
 
 write_db $level_dir/2_floorplan.odb
 write_def $level_dir/2_floorplan.def

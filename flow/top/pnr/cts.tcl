@@ -1,7 +1,7 @@
 # Clock tree
 
-source flow/revc/pnr/read_views.tcl
-source flow/revc/pnr/corners.tcl
+source flow/top/pnr/read_views.tcl
+source flow/top/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/3_place.odb
@@ -482,7 +482,7 @@ if {$level eq "aps_top"} {
 
 # take each core chain leaf by leaf now that the leaves exist
 if {$level eq "aps_top"} {
-    source flow/revc/scan/order_by_leaf.tcl
+    source flow/top/scan/order_by_leaf.tcl
     order_chains_by_leaf $level_dir/reports/scan_chains.txt
 }
 
@@ -570,7 +570,7 @@ report_corner_slack 4_cts_hold
 # legalizer put in the strip across the slices' band from their net's other pins move over.
 detailed_placement
 if {$level eq "aps_top"} {
-    source flow/revc/pnr/strips.tcl
+    source flow/top/pnr/strips.tcl
     for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
         detailed_placement
     }

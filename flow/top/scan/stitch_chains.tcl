@@ -164,7 +164,7 @@ proc tap_order {insts band} {
     return $ordered
 }
 
-source flow/revc/scan/pipeline_registers.tcl
+source flow/top/scan/pipeline_registers.tcl
 
 # Collect the scan flops of each clock port
 set flops_of [dict create]

@@ -1,7 +1,7 @@
 # Routing
 
-source flow/revc/pnr/read_views.tcl
-source flow/revc/pnr/corners.tcl
+source flow/top/pnr/read_views.tcl
+source flow/top/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/4_cts.odb
@@ -65,10 +65,10 @@ buffer_hold_endpoints route -global_routing
 detailed_placement
 # At the top, the legalizer moves repair buffers out of the slices' band into either strip, and a
 # buffer in the south strip on a net to the north side leaves a 156 um stretch over the band that
-# nothing can split (flow/revc/pnr/strips.tcl). Such cells move across, and the moved nets are repaired
+# nothing can split (flow/top/pnr/strips.tcl). Such cells move across, and the moved nets are repaired
 # again at the placement estimate, up to three rounds.
 if {$level eq "aps_top"} {
-    source flow/revc/pnr/strips.tcl
+    source flow/top/pnr/strips.tcl
     for {set round 1} {$round <= 3 && [keep_nets_off_band] > 0} {incr round} {
         detailed_placement
         estimate_parasitics -placement

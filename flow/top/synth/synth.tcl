@@ -1,9 +1,9 @@
-# Synthesis of revision C's top. It is the base's synthesis with one change: the
-# queue-level smoother is mapped by ABC in a run of its own and flattened after.
-# In the flat run, ABC mapped the smoother's threshold add of revision C's top as a
-# ripple carry of ten MAJ cells, 747 ps at SS without wires where revision A's flat
-# run of the same RTL gave 632 ps, and the top placed at -47.3 ps. Mapped alone,
-# the smoother's worst path at synthesis is 658 ps (runs/2026-12-26-revision-c-placed-timing.rst).
+# Synthesis of the top
+# It is the slice's synthesis with one change: the queue-level smoother is mapped by ABC
+# in a run of its own and flattened after. In a flat run ABC mapped the smoother's threshold
+# add as a ripple carry of ten MAJ cells, 747 ps at SS without wires, and the top placed at
+# -47.3 ps. Mapped alone, the smoother's worst path at synthesis is 658 ps
+# (runs/2026-12-26-revision-c-placed-timing.rst).
 
 yosys -import
 source flow/platform.tcl

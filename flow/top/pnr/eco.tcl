@@ -1,7 +1,7 @@
 # Timing ECO on the final database
 
-source flow/revc/pnr/read_views.tcl
-source flow/revc/pnr/corners.tcl
+source flow/top/pnr/read_views.tcl
+source flow/top/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/6_final_pre_eco.odb
@@ -42,9 +42,8 @@ foreach inst [$block getInsts] {
 # The global router's netlist callbacks crash a swap when no route was started (signal 11 in
 # GlobalRouter::addDirtyNet), and closing the route destroys the wires of every net on a swapped
 # cell, so this session only chooses the swaps. eco_apply.tcl makes them on the database.
-# Revision C's top must keep at least revision A's signed margins, +10.1 ps of setup and +6.3 ps of
-# hold. It keeps 10 ps of setup and 7 ps of hold in hand in this session's timing. With 6 ps the
-# layout signed off at +6.1 ps: a report-input path that this session kept at 6 ps read 5.7 ps on the
+# Keep 10 ps of setup and 7 ps of hold in hand in this session's timing. With 6 ps of hold a layout
+# signed off at +6.1 ps: a report-input path that this session kept at 6 ps read 5.7 ps on the
 # extraction after the swaps.
 set setup_margin [expr {$level eq "aps_top" ? 10 : 5}]
 set hold_margin [expr {$level eq "aps_top" ? 7 : 0}]

@@ -1,6 +1,6 @@
 # Slice abstract and timing view
 
-source flow/revc/pnr/read_views.tcl
+source flow/top/pnr/read_views.tcl
 set start [clock seconds]
 set corner $::env(CORNER)
 

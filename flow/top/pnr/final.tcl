@@ -1,7 +1,7 @@
 # Fill and final database
 
-source flow/revc/pnr/read_views.tcl
-source flow/revc/pnr/corners.tcl
+source flow/top/pnr/read_views.tcl
+source flow/top/pnr/corners.tcl
 set start [clock seconds]
 read_corners {SS FF}
 read_db $level_dir/5_route.odb
