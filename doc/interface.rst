@@ -224,7 +224,7 @@ Table updates
 
 The top broadcasts every changed row of the master table to all four slices. At the slice a row update is ``upd_valid``, ``upd_group`` and ``upd_row`` at its port in one cycle. An update at the slice's port in cycle *u* is seen by every lookup accepted in cycle *u* or later, and by no lookup accepted before cycle *u*. The slice resolves an update and a lookup of one row at the same memory edge by forwarding the update's row. Two updates in consecutive cycles, of one row or of two, are each seen from their own cycle on. Updates that arrive while ``desc_ready`` is 0 are ignored (the top never sends one then).
 
-At the top a report at the port in cycle *c* is first merged into the master table and then broadcast. The latency from report to slice port is not fixed, because reports queue, but updates reach the slices in the order in which the master table was written, and each update carries the whole row as written.
+At the top a report at the port in cycle *c* is first merged into the master table and then broadcast. The latency from report to slice port depends on the reports queued ahead and on the ager slots (see Reports). Updates reach the slices in the order in which the master table was written, and each update carries the whole row as written.
 
 Reports
 -------
@@ -245,33 +245,31 @@ A report is 32 bits:
    * - 15:13, 31:20
      - reserved, not read
 
-``rpt_valid[0]`` qualifies slot 0 (``rpt_data[31:0]``) and ``rpt_valid[1]`` slot 1 (``rpt_data[63:32]``). Each cycle with at least one valid slot is one arrival. The report queue holds 64 arrivals, one entry each, with both slots' valid bits. An arrival that finds the queue full is dropped whole, and ``REPORTS_DROPPED`` counts each valid slot in it. The report queue accepts arrivals from the first cycle after the core reset ends, including while the tables initialise.
+``rpt_valid[0]`` qualifies slot 0 (``rpt_data[31:0]``) and ``rpt_valid[1]`` slot 1 (``rpt_data[63:32]``). Each cycle with at least one valid slot is one arrival. The report queue holds 64 arrivals, one entry each, with both slots' valid bits. An arrival at the port in cycle *c* is queued from cycle *c* + 2 to the cycle in which the merge of its last valid slot starts. An arrival that finds the queue full is dropped whole, and ``REPORTS_DROPPED`` counts each valid slot in it. The report queue accepts arrivals from the first cycle after the core reset ends, including while the tables initialise.
 
-The merge engine takes arrivals in order. Within an arrival slot 0 is merged before slot 1. A merge of (*g*, *u*, *q*) reads row *g* of the master table, replaces the quality of uplink *u* by *q*, writes the row and broadcasts it. The engine starts at most one operation per cycle. Reports on one row, back to back or in one arrival, are applied in that order, so the last one wins and every intermediate row is broadcast.
+The merge engine takes arrivals in order. Within an arrival slot 0 is merged before slot 1. A merge of (*g*, *u*, *q*) reads row *g* of the master table, replaces the quality of uplink *u* by *q*, writes the row and broadcasts it. The engine starts at most one operation per cycle. A report's merge can start from the fourth cycle after its arrival at the port, and while such a report waits the engine starts a merge in every cycle that is not an ager slot. With nothing queued ahead, an arrival at the port in cycle *c* therefore starts its first merge in cycle *c* + 4, or in cycle *c* + 5 when *c* + 4 is an ager slot (see Aging). A merge or visit that starts in cycle *m* is at the slices' ``upd_`` ports in cycle *m* + 3. Reports on one row, back to back or in one arrival, are applied in that order, so the last one wins and every intermediate row is broadcast.
 
 Aging
 -----
 
-The ager visits rows 0 to 255 in order once per epoch. A visit lowers qualities of the row by one step toward zero, writes the row and broadcasts it, even if no quality changed. In revisions A and B a visit lowers every quality of the row. In revision C it lowers only the qualities that no merge has written since the row's previous visit (see Exact aging, below).
+The ager visits rows 0 to 255 in order once per epoch. A visit lowers by one step toward zero the qualities of the row that no merge has written since the row's previous visit (see Exact aging, below), then writes the row and broadcasts it, even if no quality changed.
 
-An epoch is 16 x max(256, ``AGE_EPOCH``) cycles, so it always leaves room for 256 visits. Every 16th cycle is an ager slot, whatever the report queue holds, so merges use at most 15 cycles in 16, and a merge never starts in the cycle of a visit. Two visits are at least 16 cycles apart. The first epoch begins when merges and aging start after the core reset (see Resets). An epoch that begins while ``AGE_ENABLE`` is 0 visits no row, and clearing ``AGE_ENABLE`` lets the epoch in progress finish. Epochs keep their timing while aging is off, so aging resumes with row 0 at the start of the first epoch that begins with ``AGE_ENABLE`` at 1.
+Merges and aging start in cycle *s*, the cycle after the first cycle in which all four ``sN_desc_ready`` are 1 (see Resets). The ager slots are the cycles *s* + 15 + 16\ *n*, whatever the report queue holds, so merges use at most 15 cycles in 16 and a merge never starts in an ager slot. An epoch is 16 x max(256, ``AGE_EPOCH``) cycles, and the first one begins in cycle *s*. The visits of an epoch take its first 256 slots, row *j* in slot *j*. Reports that arrive before cycle *s* are merged from cycle *s* on, in the cycles between the slots, so the first of them are merged before the visit of row 0. An epoch that begins while ``AGE_ENABLE`` is 0 visits no row, and clearing ``AGE_ENABLE`` lets the epoch in progress finish. Epochs keep their timing while aging is off, so aging resumes with row 0 at the start of the first epoch that begins with ``AGE_ENABLE`` at 1.
 
 Merges and aging share one read-modify-write pipeline and are applied in the order in which they start. An operation that starts while an earlier one on the same row is still in the pipeline sees that one's result. The master table and every slice table therefore equal the result of applying all operations in start order.
 
-Note that in revisions A and B a visit lowers a quality even when a report refreshed it one cycle earlier (see the design review table, case R1). Revision C removes this behaviour.
-
-A write of ``AGE_EPOCH`` or ``SMOOTH_K`` takes effect within two cycles of the core side taking it, and a write of ``THRESH`` reaches the levels within four. If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot.
+If ``AGE_EPOCH`` is lowered below the position of the epoch in progress, that epoch ends at the next ager slot. That slot visits no row, and the next epoch begins after it, with row 0 in its first slot.
 
 Exact aging
 ~~~~~~~~~~~
 
-Revision C keeps a refreshed bit for each of the 8,192 entries. The bits are not seen at the ports or in the registers, only in the qualities that the visits leave:
+The top keeps a refreshed bit for each of the 8,192 entries. The bits are not seen at the ports or in the registers, only in the qualities that the visits leave:
 
 * A merge of (*g*, *u*, *q*) sets the bit of entry (*g*, *u*).
-* A visit of row *g* lowers by one step every quality of the row whose bit is 0, keeps every quality whose bit is 1, and clears all 32 bits of the row. It then writes and broadcasts the row as in revisions A and B.
+* A visit of row *g* lowers by one step every quality of the row whose bit is 0, keeps every quality whose bit is 1, and clears all 32 bits of the row. It then writes and broadcasts the row.
 * The core reset clears every bit. The bits are written to 0 in the same 128 cycles as the master table's rows.
 
-The bits follow start order as the rows do. A visit therefore lowers entry (*g*, *u*) exactly when no merge of that entry started after the row's previous visit, and keeps its quality otherwise. At the first visit of a row after the core reset, the entries merged since the reset ended are kept and the others are lowered, so a row that no report has reached goes from 8 to 7, as in revisions A and B. Merges set bits while ``AGE_ENABLE`` is 0 as at any other time, so the first visit of a row after aging resumes keeps every entry written since that row's last visit, however long ago, and lowers every other entry by one step only.
+The bits follow start order as the rows do. A visit therefore lowers entry (*g*, *u*) exactly when no merge of that entry started after the row's previous visit, and keeps its quality otherwise. At the first visit of a row after the core reset, the entries merged since the reset ended are kept and the others are lowered, so a row that no report has reached goes from 8 to 7. Merges set bits while ``AGE_ENABLE`` is 0 as at any other time, so the first visit of a row after aging resumes keeps every entry written since that row's last visit, however long ago, and lowers every other entry by one step only.
 
 The bits of rows *g* and *g* + 128 (*g* < 128) are kept in one memory word. The two rows still behave as any two different rows: a merge on one of them neither protects an entry of the other at its visit nor is changed by that visit.
 
@@ -281,30 +279,22 @@ Operations that start one, two or three cycles apart are in the pipeline togethe
    :header-rows: 1
 
    * - Merge of (*g*, *u*, *q*)
-     - Revisions A and B
-     - Revision C
+     - Outcome
    * - 1, 2 or 3 cycles before the visit of row *g*
-     - The visit writes max(0, *q* - 1)
      - The visit writes *q* and clears the bit
    * - 4 or more cycles before the visit of row *g*, and after the row's previous visit
-     - The visit writes max(0, *q* - 1)
      - The visit writes *q* and clears the bit
    * - 1, 2 or 3 cycles after the visit of row *g*, or later
-     - The merge writes *q* over the visited row. The next visit writes max(0, *q* - 1)
      - The merge writes *q* over the visited row and sets the bit. The next visit writes *q*
    * - 1, 2 or 3 cycles before or after the visit of row *g* + 128, or of row *g* - 128 when *g* is 128 or more
-     - The merge writes *q*. The visit of the other row does not change it
      - The merge writes *q* and sets the bit. The visit of the other row leaves that bit set and ages its own row as if the merge were not there
    * - Merges of rows *g* and *g* + 128 within three cycles of each other, no visit
-     - Each merge writes its own row
      - Each merge writes its own row and sets its own bit, so both entries are kept at their rows' next visits
-
-Revision C adds no port and no register. The ager slot, the order of operations, the latency from report to broadcast and the broadcast format are those of revisions A and B.
 
 Queue levels
 ------------
 
-For each uplink *i* the smoother keeps a 16-bit average *A*\ :sub:`i` in 12.4 fixed point. In each cycle in which ``tm_depth_valid`` is 1 at the port, *A*\ :sub:`i` becomes *A*\ :sub:`i` + ((16 x *d*\ :sub:`i` - *A*\ :sub:`i`) >>> *k*), computed in signed 17-bit arithmetic with an arithmetic shift, where *d*\ :sub:`i` is the depth and *k* = min(4, ``SMOOTH_K``). The result always lies between 0 and 65,520. The level *l*\ :sub:`i` is the number of thresholds ``THRESH[j]`` (j = 0 to 6) with (*A*\ :sub:`i` >> 4) >= ``THRESH[j]``. The levels are broadcast to every slice four cycles after the depths are sampled. Averages are 0 after reset. Note that from below, with *k* > 0, the average settles up to (2^k - 1)/16 under 16 x *d*, so a constant depth equal to a threshold can stay one level short of it. From above it reaches 16 x *d* exactly.
+For each uplink *i* the smoother keeps a 16-bit average *A*\ :sub:`i` in 12.4 fixed point. In each cycle in which ``tm_depth_valid`` is 1 at the port, *A*\ :sub:`i` becomes *A*\ :sub:`i` + ((16 x *d*\ :sub:`i` - *A*\ :sub:`i`) >>> *k*), computed in signed 17-bit arithmetic with an arithmetic shift, where *d*\ :sub:`i` is the depth and *k* = min(4, ``SMOOTH_K``). The result always lies between 0 and 65,520. The level *l*\ :sub:`i` is the number of thresholds ``THRESH[j]`` (j = 0 to 6) with (*A*\ :sub:`i` >> 4) >= ``THRESH[j]``. The levels from the depths at the port in cycle *c* are at the slices' ``lvl_level`` ports in cycle *c* + 4. Averages are 0 after reset. Note that from below, with *k* > 0, the average settles up to (2^k - 1)/16 under 16 x *d*, so a constant depth equal to a threshold can stay one level short of it. From above it reaches 16 x *d* exactly.
 
 Register ring
 -------------
@@ -366,9 +356,9 @@ The node registers every frame, so a frame leaves one ring cycle after it arrive
      - idle, nothing waiting
      - empty, and the request is taken
 
-The node takes one request at a time. It is busy from the cycle it takes a request until the handshake with the core side has fully returned to idle. A write completes in the core and returns nothing. A read's data waits in the node until it leaves in the first empty slot, or in the slot of the next request that the node takes, so a ring full of requests cannot block it. A response is ``{1, 0, 0, 5'd0, address, data}``.
+The node takes one request at a time and is then busy until the handshake below leaves it idle. A write completes in the core and returns nothing. A read's data waits in the node until it leaves in the first empty slot, or in the slot of the next request that the node takes, so a ring full of requests cannot block it. A response is ``{1, 0, 0, 5'd0, address, data}``.
 
-A request crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, with address, data and direction held stable while the request is high. The core side takes the request on a rising edge of its synchronized request and performs the access in the next ``clk`` cycle. The read data and the acknowledge are registered three ``clk`` cycles after the access, for writes as for reads. A read's data is held stable while the acknowledge is high. If the core enters reset while a request is in flight, the node drops the request. A read then returns a response with ``retry`` set, and a write may or may not have been performed.
+A request crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers, with address, data and direction held stable while the request is high. The node raises its request at the ``ring_clk`` edge at which it takes the frame. It drops the request at the edge that ends the first ring cycle in which its synchronizer shows the acknowledge, and a read's data waits from the next ring cycle. The node is idle again from the ring cycle after its synchronizer shows the acknowledge low. After a ring reset it is idle from the first ring cycle in which its synchronizer shows the acknowledge low. The core side takes the request on a rising edge of its synchronized request and performs the access in the next ``clk`` cycle. The read data and the acknowledge are registered three ``clk`` cycles after the access, for writes as for reads. A read's data is held stable while the acknowledge is high. If the core enters reset while a request is in flight, the node drops the request. A read then returns the retry response ``{1, 0, 1, 5'd0, address, 16'd0}``, and a write may or may not have been performed.
 
 Registers
 ---------
@@ -392,7 +382,7 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
      - ``STATUS``
      - R
      -
-     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY``, bit 2 ``QUEUE_FULL``, bit 3 ``DROP_SEEN`` (revisions B and C, see below). Bits 15:3 reserved in revision A, bits 15:4 in revisions B and C
+     - Bit 0 ``READY`` (top and all slices initialised), bit 1 ``QUEUE_EMPTY`` (no arrival queued), bit 2 ``QUEUE_FULL`` (64 arrivals queued), bit 3 ``DROP_SEEN`` (revisions B and C, see below). Bits 15:3 reserved in revision A, bits 15:4 in revisions B and C
    * - 0x02
      - ``CONTROL``
      - RW
@@ -454,9 +444,11 @@ Registers are 16 bits. Reserved bits read 0 and writes to them are ignored. Addr
      -
      - A write goes to slice ``CFG_SLICE``. A read returns its copy
 
+Cycle *a* below is the access cycle, the ``clk`` cycle in which the core side performs a read or write (see Register ring). A read returns each register as it stands in cycle *a* + 1, except ``DROP_SEEN`` (see below). ``DECISIONS[N]`` therefore includes every decision of slice N given at the port up to cycle *a* - 1. After a write, the top's RW registers and its copies of the slice registers hold the new value from cycle *a* + 1, and a slice register write is at the slices' ``cfg_`` ports in cycle *a* + 1. ``AGE_EPOCH`` governs the ager slots from cycle *a* + 2, ``SMOOTH_K`` applies to the depths at the port from cycle *a* + 1, and ``THRESH`` reaches the slices' ``lvl_level`` ports in cycle *a* + 4.
+
 A write to either half of a counter clears the whole counter. The two halves are read separately and are not a snapshot, so read the high half, the low half and the high half again.
 
-``DROP_SEEN`` (revisions B and C) is a sticky flag. It is set at the end of every cycle in which an arrival finds the report queue full, that is, whenever ``REPORTS_DROPPED`` counts. It stays set until the core reset, or until a write to either half of ``REPORTS_DROPPED``. A ``STATUS`` read returns the flag as it stands in the cycle in which the core side performs the access. Where events meet in one cycle:
+``DROP_SEEN`` (revisions B and C) is a sticky flag. It is set at the end of every cycle in which an arrival finds the report queue full, that is, whenever ``REPORTS_DROPPED`` counts. It stays set until the core reset, or until a write to either half of ``REPORTS_DROPPED``. A ``STATUS`` read returns the flag as it stands in the access cycle *a*. Where events meet in one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -653,13 +645,13 @@ Order where requests meet
    * - Two reports on one row, in one arrival or in consecutive ones
      - Merged in arrival order, slot 0 first. Both rows are broadcast, the later last
    * - Merge and aging of one row in consecutive cycles, either first
-     - Applied in start order, each on the result of the other. In revision C the visit keeps the quality of a merge that started before it (see Aging)
+     - Applied in start order, each on the result of the other. The visit keeps the quality of a merge that started before it (see Aging)
    * - Merge of row *g* + 128 and aging of row *g*, within three cycles
-     - Independent, as for any two rows. In revision C the two rows share one word of refreshed bits, and neither changes the other's bits (see Aging)
+     - Independent, as for any two rows. The two rows share one word of refreshed bits, and neither changes the other's bits (see Aging)
    * - Configuration write and a lookup in flight
      - The lookup uses each register as it is in the cycle given under Decision. A two-register field can be seen half written
    * - Ring write to a slice register and the slice's copy in the top
-     - Both are written. The copy is written when the core side takes the request, the slice two cycles later
+     - Both are written, in the cycles given under Registers
    * - Report arrival at a full queue
      - The arrival is dropped and counted. Arrivals already queued are not affected
    * - Ring request at a busy node
@@ -670,7 +662,7 @@ Order where requests meet
 Revisions
 ---------
 
-Revision A is the base design. Revision B is a metal-only respin of revision A. Revision C builds the top again with exact aging and uses the revision B slice. The ports, clocks, resets, register addresses, latencies and the broadcast format are the same in all three.
+Revision A is the base design. Revision B is a metal-only respin of revision A. Revision C is revision B with its top placed and routed again, and behaves as revision B does. The ports, clocks, resets, register addresses, latencies and the broadcast format are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +680,6 @@ Revision A is the base design. Revision B is a metal-only respin of revision A. 
      - Respin of revision A
      - A zero total takes the hash uplink when it is eligible (Decision). ``STATUS`` bit 3 is ``DROP_SEEN`` (Registers)
    * - C
-     - Built again
+     - Built again from revision B's sources
      - Revision B
-     - As revision B, and a visit lowers only the qualities that no merge has written since the row's previous visit (Aging)
+     - As revision B
