@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below is a failing case that was worked through the plan, the fix that the plan now carries, and the test or run that covers it. A second reading of the plan and the requirements gave cases R1 and R2, and reading the routed top gave R3 and R4. They are listed after the first review's findings. Cases C1 to C4 come from a reading of the revision C plan and the released design, and are listed last. In that reading the refreshed-bit function held in every case traced: one row and the paired row one, two and three operations apart, the X read at a write edge, the end of the initialisation, the ager slot, changes of ``AGE_ENABLE`` and ``AGE_EPOCH``, and the core reset.
+The architecture plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below is a failing case that was worked through the plan, the fix that the plan now carries, and the test or run that covers it. A second reading of the plan and the requirements gave cases R1 and R2, and reading the routed top gave R3 and R4. They are listed after the first review's findings. Cases C1 to C4 come from a reading of the revision C plan and the released design. In that reading the refreshed-bit function held in every case traced: one row and the paired row one, two and three operations apart, the X read at a write edge, the end of the initialisation, the ager slot, changes of ``AGE_ENABLE`` and ``AGE_EPOCH``, and the core reset. Cases E1 to E6 come from a reading of the plan after exact aging moved into revisions A and B, and are listed last. That reading traced the forwarding of the refreshed word again in the RTL and found it held.
 
 Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` for the top-level testbench, each with its ``+test`` name) and the flow's own scripts.
 
@@ -122,8 +122,8 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
    * - R1
      - The ager lowers an entry that a report refreshed a moment earlier. With an epoch of 4,096 cycles and a live path reported with quality 1 every 2,048 cycles, the path reads 0 half of the time, and with ``WQ[0]`` = 0 it then gets no traffic although it is never stale.
      - medium
-     - Revisions A and B keep the behaviour, which the interface document states for them. In flops, a refreshed bit for each of the 8,192 entries with its read and clear logic would more than double the top's own logic. Revision C fixes it with the bits in a sixth SRAM at the top (Interface, Aging, and Implementation plan, Revision C).
-     - ``top:aging`` in revisions A and B: a report one to four cycles before the ager's visit of its row ends at quality 14, as specified. Revision C's ``top:refresh`` and ``top:r1``: the failing case above reads quality 0 in 0 of 66,576 lookups in revision C and in 30,084 (45.2%) in revisions A and B, which ``REVISION=C scripts/respin_bench.sh`` shows; revision C's ``top:aging`` keeps a report of quality 15 one to four cycles before the visit at 15
+     - A refreshed bit for each of the 8,192 entries, set by a merge and cleared by the row's visit, which lowers only the entries whose bit is 0. In flops, the bits with their read and clear logic would more than double the top's own logic, so they are held in a sixth SRAM at the top (Interface, Aging, and Implementation plan, Exact aging), in every revision.
+     - ``top:refresh``, which runs ``top:r1`` first, in every revision: the failing case above reads quality 0 in none of the lookups, and on the master table of release 1.1 ``top:r1`` fails with 30,084 of 66,576 lookups (45.2%) at quality 0 (``scripts/respin_bench.sh``); ``top:aging`` keeps a report of quality 15 one to four cycles before the visit at 15
    * - R2
      - A ring whose every slot carries a request for this block blocks the read data waiting for an empty slot, and every request is retried for ever.
      - serious
@@ -147,8 +147,8 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
    * - C2
      - Revisions A and B are not assured to rebuild byte for byte. The top respin's route differs with the thread count (a build at 14 threads and the release run at 12 differ in 38 lines of changed nets' wires, and one such difference once failed the parasitics check), and the Makefile defaults to 4 threads. The top's macro script places exactly four table SRAMs and one queue SRAM, and the flow scripts are hashed into revision A's stages, so editing them for revision C reruns A and B.
      - serious
-     - Revisions A and B run at a pinned 12 threads from unchanged sources. Revision C has its own scripts under ``flow/revc`` and its own make include, outside the base's script hash. The GDS is written without a date from release 1.1 on.
-     - ``make signoff``'s comparison of the hand-off netlists and abstracts of revisions A and B with the checksums of release 1.0, which fails on any difference
+     - Every level runs at a pinned 12 threads. The top has its own scripts under ``flow/top``, outside the slice's script hash, so the slices of revisions A and B rebuild from unchanged scripts. The GDS is written without a date from release 1.1 on.
+     - ``make signoff``'s comparison of the slice netlists and abstracts of revisions A and B with the checksums of release 1.0, which fails on any difference
    * - C3
      - Crossing exceptions copied by register would name synthesis numbers. Three of the 29 endpoints from ``ring_clk`` into ``clk`` exist only as numbered cells (``_44673_`` to ``_44675_``), and about 600 new cells renumber them, so copied names match nothing or other registers and drop their hold checks.
      - medium
@@ -157,5 +157,35 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
    * - C4
      - The issue stage's timing was left out. The word hits are decided at issue from the ager's slot select, and the new macro's read address is one more load on ``issue_group[6:0]``. This path was among the top's worst at placement.
      - minor
-     - Each hit is computed once as a word hit on the 7-bit address, and the group hit is that word hit ANDed with the equality of bit 7, so the path gains one AND2. The implementation plan names the path (Revision C, Issue stage).
+     - Each hit is computed once as a word hit on the 7-bit address, and the group hit is that word hit ANDed with the equality of bit 7, so the path gains one AND2. The implementation plan names the path (Exact aging).
      - the issue-stage logic of revision C's RTL, and the top's placed timing of revision C at SS with ideal clocks: with the base's flat synthesis the hit registers placed at +0.8 ps (``read_hit_two_ahead``) to +6.9 ps and the word hits at +21.0 ps, while the worst paths (-47.3 ps) were in the smoother; with revision C's synthesis, which maps the smoother apart, the hit registers place at +169.2 ps to +176.3 ps, the word hits at +170.9 ps and the top at -18.8 ps
+   * - E1
+     - Revisions A and B now hold 22 SRAM macros, where the requirements' opening statement gives 21 (16 in the slices, four for the master table and one for the report queue). Across 16 blocks the chip carries 352 macros instead of 336.
+     - serious
+     - No fix within the other limits. Exact aging needs a bit of state for each of the 8,192 entries, and in flops with their read and clear logic the bits would take the top past its ceiling of 30,000 cells. Every bit of the master table's words is a quality that the broadcast carries, so the bits cannot share those macros. The README lists the count as open against the requirements.
+     - the Levels table of the implementation plan, and sign-off's macro and power checks of the top, which count the sixth macro
+   * - E2
+     - Releases 1.0 and 1.1 shipped revisions A and B with the old ager. A new revision A top is a new base, so revision B is no longer a metal-only respin of the shipped revision A, and the ``ID`` register reads the same value in every revision and release.
+     - medium
+     - Revision B is a metal-only respin of the new revision A, held to it by its own frozen check and the GDS XOR through M1. The integration notes state that the tops of both revisions are new layouts, and that software cannot tell the revisions apart by ``ID``. No register was added, because the interface gains no feature.
+     - ``signoff/aps_top_respin.toml``'s frozen table against the new revision A top, ``scripts/gds_xor.py`` in ``make signoff``
+   * - E3
+     - Change 2's netlist edit was traced on the old revision A netlist. It names nets that synthesis numbered (such as ``net4109`` and ``_13613_``), chain nets and spare groups that the new synthesis, placement and leaf ordering renumber, and the respin's frozen exceptions name that edit's nets.
+     - serious
+     - The edit is traced again on the new top's final netlist, with spares chosen from its placement, and the exception list follows it. The edit for the layout of releases 1.0 and 1.1 is kept in ``eco/release_1_1``.
+     - ``eco/change2_top.edits``, sign-off's equivalence of the respin top with the patched RTL, ``metal_eco.py compare``, the GDS XOR through M1 and the spare count
+   * - E4
+     - ``make release_compare`` held the netlists and abstracts of both levels of revisions A and B to release 1.0, so it must fail on the new tops, and the plan's claim that it holds only the slices had no support in the script.
+     - medium
+     - The comparison takes the levels that it holds (``--levels``), and ``make signoff`` holds the slices, which are unchanged. The tops are reported against release 1.0 until a release records their checksums.
+     - ``scripts/compare_release.py`` with ``--levels aps_slice``: both slices equal release 1.0, and a slice abstract with one added line fails it
+   * - E5
+     - The interface document still gave revisions A and B the old aging, in the Aging section, the Exact aging table and the Revisions table, so a testbench written from it fails on the new RTL.
+     - medium
+     - The document states the refreshed-bit rule for every revision.
+     - ``top:aging``, ``top:refresh`` and ``top:r1`` of every revision, which expect exact aging
+   * - E6
+     - Revision C now has revision B's function, with a top laid out again, yet a release still needs its sign-off: the release 1.2 attempt failed on revision C alone.
+     - medium
+     - Revision C stays a delivered revision, so a release still signs it off. The README lists this.
+     - ``make signoff``

@@ -6,7 +6,7 @@ The adaptive path selector is delivered as one hard block, ``aps_top``, which co
 Revisions
 ---------
 
-Three revisions are delivered. Revision A is the base design, and revision C is a new top over revision B's slice (see Revision C below). Revision B is a metal-only respin of revision A with two changes (Interface, Decision and Registers):
+Three revisions are delivered. Revision A is the base design, and revision C is revision B with its top placed and routed again (see Revision C below). Revision B is a metal-only respin of revision A with two changes (Interface, Decision and Registers):
 
 .. list-table::
    :header-rows: 1
@@ -21,18 +21,19 @@ Three revisions are delivered. Revision A is the base design, and revision C is 
      - ``aps_top``
      - ``STATUS`` bit 3, ``DROP_SEEN``: a sticky flag set when a full queue drops a report, cleared by the core reset and by a write to either half of ``REPORTS_DROPPED``. Bit 3 reads 0 in revision A.
 
-Revisions A and B have the same cells in the same places and the same layers through M1; only wires and vias above M1 differ. Change 1 moves two pins of the slice onto an existing net and takes no spare gate. Change 2 takes eleven spare gates and two spare scan flops of the top (``eco/change2_top.edits`` lists them). The pins, the pin order, the outline and the abstract are the same in both revisions at both levels: ``make respin`` compares each respin abstract with the base's pin by pin and fails on any difference. The ports, clocks, resets, port timing, scan chains and their lengths are the same, so a chip built for revision A takes revision B with no change beyond the views.
+Revisions A and B have the same cells in the same places and the same layers through M1; only wires and vias above M1 differ. Change 1 moves two pins of the slice onto an existing net and takes no spare gate. Change 2 takes thirteen spare gates and two spare scan flops of the top (``eco/change2_top.edits`` lists them). The pins, the pin order, the outline and the abstract are the same in both revisions at both levels: ``make respin`` compares each respin abstract with the base's pin by pin and fails on any difference. The ports, clocks, resets, port timing, scan chains and their lengths are the same, so a chip built for revision A takes revision B with no change beyond the views.
 
 Change 2 awaits approval. ``make respin CHANGE1_ONLY=1`` builds a respin with change 1 alone: the top then keeps every net of its own as in the base and takes the respin slice's views and layout. The revision B that is signed off carries both changes.
+
+Exact aging and earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every revision ages exactly (Interface, Aging): each of the 8,192 entries has a refreshed bit, which a merged report sets, and a visit lowers only the qualities whose bit is 0. The bits are held in a sixth ``fakeregfile_128x64`` at the top, so the top has six SRAMs and the block 22. Releases 1.0 and 1.1 shipped revisions A and B with an ager that lowered every quality of a visited row, even one that a report wrote a cycle earlier (design review case R1). Their tops were therefore placed and routed again: revision A's top is a new layout, and revision B's top is a metal-only respin of that new layout. The slices of both revisions are unchanged since release 1.0. The pins, pin order, outline (340.848 x 170.370 um), ports, clocks, resets, port timing, supply pins and register map of the top are unchanged too, so a chip built for an earlier release takes the new revisions with no change beyond the views. The ``ID`` register reads 0xA957 in every revision and release, so software cannot tell them apart.
 
 Revision C
 ~~~~~~~~~~
 
-Revision C changes the ager at the top (Interface, Aging; Implementation plan, Revision C). In revisions A and B the ager lowers every quality of a row when it visits the row, even one that a report wrote a cycle earlier (design review case R1). In revision C each of the 8,192 entries has a refreshed bit, which a merged report sets. At its visit the ager lowers only the qualities whose bit is 0, keeps the others and clears the row's bits. An entry is therefore lowered exactly when no report wrote it since the row's previous visit, or since the core reset for the first visit. The latency from report to broadcast and the broadcast format are those of revision B.
-
-The bits are held in one more ``fakeregfile_128x64`` at the top, so the top has six SRAMs and the block 22. Both changes of revision B are kept, the drop flag in the top's RTL and the zero-total rule in the slice. The four slices are revision B's slice with its layout, abstract and timing views unchanged, and the register map is that of revision B.
-
-Only the top is placed and routed again, so every layer of revision C's top is new and it is not a metal-only change of revision B. Its pins, pin order, outline (340.848 x 170.370 um) and the abstract's header are those of revisions A and B, and ``make revc_views`` compares its abstract with revision A's pin by pin and fails on any difference there. The abstract's obstructions follow revision C's own shapes, so they may differ from revision A's: in release 1.1's build they reach 170.159 um at the north edge where revision A's reach 170.123 um. The ports, clocks, resets, port timing and supply pins do not change either, so a chip built for revision B takes revision C with no change beyond the views. Revision C is not part of release 1.0.
+Revision C is built from revision B's sources, with the top placed and routed again by the top's own scripts instead of respun, over the four revision B slices with their layout, abstract and timing views unchanged. It behaves as revision B does. Every layer of revision C's top is new, so it is not a metal-only change of revision B. Its pins, pin order, outline and the abstract's header are those of revisions A and B, and ``make revc_views`` compares its abstract with revision A's pin by pin and fails on any difference there. The abstract's obstructions follow revision C's own shapes, so they may differ from revision A's.
 
 Hand-off views
 --------------
@@ -70,18 +71,18 @@ Release 1.0
 
 Release 1.0 is commit 1303e06: its ``make signoff`` passed every step and each of the four sign-off configurations passed ``signoff run --release``. The checksums of its hand-off views are in the release's run record (runs/2026-12-25-release-1-0.rst), and ``runs/release-1-0.sha256`` holds the same lines, extracted from the record by ``make release_reference``.
 
-Revisions A and B must rebuild exactly as released. ``make release_compare``, which ``make signoff`` runs after the hand-off, compares the netlist and abstract of both levels of revisions A and B in ``build/handoff`` with those checksums. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The released views stay the reference. The GDS, Liberty, SPEF and SDC files are compared and reported, but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat. From release 1.1 on the GDS is written without a date, so an unchanged layout gives the same bytes. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder. Release 1.1's hand-off checksums, all three revisions, are in ``runs/release-1-1.sha256``, written by ``make release_reference RELEASE_RECORD=runs/2026-12-26-release-1-1.rst RELEASE_REFERENCE=runs/release-1-1.sha256`` from the release 1.1 run record; ``make release_compare`` still compares revisions A and B with release 1.0, whose netlists and abstracts release 1.1 repeats.
+The slices of revisions A and B must rebuild exactly as released. ``make release_compare``, which ``make signoff`` runs after the hand-off, compares the slice netlist and abstract of revisions A and B in ``build/handoff`` with those checksums. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The tops of revisions A and B were laid out again for exact aging, so their views are reported against release 1.0's and no release holds them yet. The released views stay the reference. The GDS, Liberty, SPEF and SDC files are compared and reported, but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat. From release 1.1 on the GDS is written without a date, so an unchanged layout gives the same bytes. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder. Release 1.1's hand-off checksums, all three revisions, are in ``runs/release-1-1.sha256``, written by ``make release_reference RELEASE_RECORD=runs/2026-12-26-release-1-1.rst RELEASE_REFERENCE=runs/release-1-1.sha256`` from the release 1.1 run record; Release 1.1 repeats release 1.0's netlists and abstracts of revisions A and B.
 
 Rebuilding each revision
 ------------------------
 
 ``make signoff THREADS=12`` builds and signs off the three revisions from a clean checkout. The results stay under the build folder:
 
-* Revision A: ``make final gds eco views LEVEL=aps_slice``, then the same with ``LEVEL=aps_top``. Results in ``build/aps_slice/`` and ``build/aps_top/``.
+* Revision A: ``make final gds eco views LEVEL=aps_slice``, then the same with ``LEVEL=aps_top``. The top's stages run the scripts under ``flow/top``, the slice's those under ``flow/pnr``. Results in ``build/aps_slice/`` and ``build/aps_top/``.
 * Revision B: ``make respin`` after revision A. It copies the sources into ``build/respin/src``, applies the patches of ``eco/`` in order (change 1's RTL and testbench, then change 2's), synthesizes the patched RTL for the equivalence checks, and runs the metal-only ECO of each level (``flow/eco/metal_eco.py``) on revision A's signed-off database, with the edits in ``eco/change1_slice.edits`` and ``eco/change2_top.edits``. Results in ``build/respin/aps_slice/`` and ``build/respin/aps_top/``.
-* Revision C: ``make revc_top`` after revision B. It copies the sources into ``build/revc/src``, applies revision B's patches in their order and then the aging change, and builds the top from synthesis to GDS with its timing ECO and views, with revision B's slice as the block. The stages can also be run one at a time (``revc_synth``, ``revc_floorplan``, ``revc_place``, ``revc_cts``, ``revc_route``, ``revc_final``, ``revc_eco``, ``revc_views``). Sign-off is ``signoff run signoff/aps_top_revc.toml``, after revision B's slice sign-off. Results in ``build/revc/aps_top/``, sign-off in ``build/signoff/aps_top_revc/``.
+* Revision C: ``make revc_top`` after revision B. It copies the sources into ``build/revc/src``, applies revision B's patches in their order, and builds the top from synthesis to GDS with its timing ECO and views, with revision B's slice as the block. The stages can also be run one at a time (``revc_synth``, ``revc_floorplan``, ``revc_place``, ``revc_cts``, ``revc_route``, ``revc_final``, ``revc_eco``, ``revc_views``). Sign-off is ``signoff run signoff/aps_top_revc.toml``, after revision B's slice sign-off. Results in ``build/revc/aps_top/``, sign-off in ``build/signoff/aps_top_revc/``.
 
-The route stage hashes the thread count, so a rebuild at another ``THREADS`` gives a different, equally valid layout. The figures in the run records are for 12 threads, and revisions A and B match release 1.0 only at 12 threads, so ``make release_compare`` fails after a build at any other count. Revision C's scripts lie outside the base's script hash, so editing them reruns nothing of revisions A and B.
+The route stage hashes the thread count, so a rebuild at another ``THREADS`` gives a different, equally valid layout. The figures in the run records are for 12 threads, and the slices match release 1.0 only at 12 threads, so ``make release_compare`` fails after a build at any other count. The top's scripts lie outside the slice's script hash, so editing them reruns nothing of the slices.
 
 Placement and pins
 ------------------
@@ -130,9 +131,9 @@ The block is one station on the register ring. It takes the requests whose ``hop
 Test
 ----
 
-Every flop is a scan flop, in every revision. ``scan_en`` shifts all 21 chains, and ``test_mode`` bypasses both reset synchronizers so that the tester controls the resets directly. Chains 0 to 15 run through the slices (chain 4k + i is chain i of slice k), chains 16 to 19 through the top's ``clk`` registers and chain 20 through its ``ring_clk`` registers. Each slice chain holds 684 or 685 flops of the slice and a pipeline register at each end in the top; chains 16 to 19 hold 1,269 or 1,270 flops in revisions A and B and 1,319 in release 1.1's revision C (1,321 or 1,322 in main's working build, which is placed and stitched again), and chain 20 holds 85. The two flops that change 2 uses were spare flops on chain 18 already, so no chain changes. Revision C keeps the 21 chains on the same ports, but its top is placed and stitched again, so the order of the top's flops and the chain lengths are its own, as ``build/revc/aps_top/reports/scan_chains.txt`` lists them. Its chains are ordered by clock leaf at the tree stage. The kit's scan flop has only an inverting output, so a chain inverts once for each flop. ``build/LEVEL/reports/scan_chains.txt`` lists each chain's order and polarity for the pattern generator. Shift runs at 100 MHz.
+Every flop is a scan flop, in every revision. ``scan_en`` shifts all 21 chains, and ``test_mode`` bypasses both reset synchronizers so that the tester controls the resets directly. Chains 0 to 15 run through the slices (chain 4k + i is chain i of slice k), chains 16 to 19 through the top's ``clk`` registers and chain 20 through its ``ring_clk`` registers. Each slice chain holds 684 or 685 flops of the slice and a pipeline register at each end in the top. The top is placed and stitched with its chains ordered by clock leaf at the tree stage, so the order of the top's flops is its own in each layout: chains 16 to 19 hold 1,320 or 1,321 flops in revisions A and B and 1,321 or 1,322 in revision C, and chain 20 holds 85. The two flops that change 2 uses were spare flops on chain 18 already, so no chain changes in revision B. ``build/LEVEL/reports/scan_chains.txt`` (``build/revc/aps_top/reports/scan_chains.txt`` for revision C) lists each chain's order and polarity for the pattern generator. The kit's scan flop has only an inverting output, so a chain inverts once for each flop. Shift runs at 100 MHz.
 
 Spares
 ------
 
-Spare gates (NAND2, NOR2, INV, AOI22, OAI22, XOR2) and spare scan flops make up at least 3% of each level's instances, every cell is within 20 um of one, and the spare flops sit on ungated ``clk`` leaves and on the scan chains. Their names begin with ``spare_``. They serve metal-only changes of the next stepping. Revision B uses 13 of them at the top and none in the slice; ``scripts/count_spares_used.py`` counts them against the limit of 30 a level. Revision C's top places its own spares by the same rule.
+Spare gates (NAND2, NOR2, INV, AOI22, OAI22, XOR2) and spare scan flops make up at least 3% of each level's instances, every cell is within 20 um of one, and the spare flops sit on ungated ``clk`` leaves and on the scan chains. Their names begin with ``spare_``. They serve metal-only changes of the next stepping. Revision B uses 15 of them at the top and none in the slice; ``scripts/count_spares_used.py`` counts them against the limit of 30 a level. Each layout of the top places its own spares by the same rule.

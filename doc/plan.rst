@@ -27,22 +27,22 @@ Levels
      - ``aps_top``
      -
      - 15,000
-     - 26,655
-     - 37,971
-     - 4 x ``fakeregfile_128x64``, 1 x ``fakeregfile_64x64``
+     - 28,262
+     - 38,155
+     - 5 x ``fakeregfile_128x64``, 1 x ``fakeregfile_64x64``
    * - All
      -
      -
      - 119,000
-     - 150,759
-     - 184,871
-     - 21
+     - 152,366
+     - 184,855
+     - 22
 
-The table gives revisions A and B, which have the same cells. Revision C adds one SRAM and about 600 cells at the top (see Revision C).
+The table gives revision A. Revision B adds no cell, because both its changes use spare cells, and revision C's top is synthesized from revision B's sources (see Revisions). The top's sixth SRAM holds the refreshed bits of exact aging (see Exact aging), so the block has one SRAM more than the 21 of the requirements' estimate.
 
 The slice is hardened once and placed four times. It is instantiated without a parameter override, so ``UPLINKS``, the number of uplinks weighed per lookup, is set by its default value. The requirements allow 24 to 32 uplinks, and the table row always holds 32. ``UPLINKS`` is 24, the lowest value they accept, because it gives the count nearest the plan: 31,026 cells against 39,890 at 32.
 
-The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` and sorted by kind by ``scripts/cell_kinds.py`` on the synthesized netlists and the final DEFs of the whole run recorded in the run table (the whole run of b4d339b; see the run record Closure: nets over the slices, and the whole run). The design is 1.27 times the plan at synthesis and 1.55 times in its final databases. Neither level was padded or cut to meet the plan. The runs show where the plan falls short:
+The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` on the synthesized netlists and the final DEFs. The slice's come from the whole run of b4d339b (see the run record Closure: nets over the slices, and the whole run), and the top's from the build recorded in the run record Exact aging in revisions A and B. The design is 1.28 times the plan at synthesis and 1.55 times in its final databases. Neither level was padded or cut to meet the plan. The whole run of b4d339b, whose top had five SRAMs and 26,655 cells at synthesis, showed where the plan falls short (``scripts/cell_kinds.py`` sorts the cells by kind):
 
 * The synthesized logic alone exceeds the plan. Logic, flops, clock gates and tie cells come to 140,569 cells across the design before any buffer, 18% over 119,000. The top is furthest over, at 1.78 times its 15,000.
 * Most of the slice is per uplink. The in-flight counters and the weight stage are about 12,160 and 9,050 of its 31,026 cells, measured in synthesis runs outside the flow that kept one of them as a unit.
@@ -105,6 +105,17 @@ Reports are registered at the ports and written to the report queue, one entry p
 
 The register loaded at the end of M2 drives both the write and the broadcast, so a row reaches the slices' ports in its M3 cycle. A read issued in the M3 cycle of a write to its row is made at the edge of that write, and the macro returns X for it, so the row held in M4 replaces it.
 
+Exact aging
+~~~~~~~~~~~
+
+A visit lowers only the qualities that no report has refreshed since the row's previous visit (Interface, Aging). Lowering every quality of the row would age an entry that a report wrote a cycle earlier (design review case R1). A refreshed bit for each of the 8,192 entries is kept for this. In flops, with their read and clear logic, the bits would more than double the top's own logic, so they are held in a sixth ``fakeregfile_128x64`` at the top. Row *g* lies in word *g*\ [6:0], in bits 32 x *g*\ [7] + 31 to 32 x *g*\ [7], and uplink *u* of the row is bit 32 x *g*\ [7] + *u*. A word therefore pairs rows *g* and *g* + 128, as the two master table banks do at one address. The macro's read and write addresses are those of the master table (``issue_group[6:0]`` and ``write_group[6:0]``), and the initialisation writes zeros to all 128 words in the same 128 cycles as the master table.
+
+The memory follows the master table's pipeline stage for stage. Every operation reads its word in M0 and writes the whole word in M3: a merge with its entry's bit set, and a visit with its row's half cleared. In M2 a visit selects, for each of the 32 uplinks, between the lowered and the kept quality, with the row's half of the refreshed word after forwarding as the select. The select stands after the forwarding mux and beside the decrement. Three 64-bit word registers stand beside the master table's three row registers, loaded at the ends of M1, M2 and M3.
+
+The refreshed word is forwarded by its 7-bit word address, not by group. An operation on row *g* + 128 that is one, two or three cycles ahead of an operation on row *g* supplies the word in the same way that the master table supplies a row of the same group: the one ahead in M2, and the two and three ahead in M1. Without this, the later operation would write back the other row's half as it was read before the earlier write, and undo that write. The three-ahead case is a read at the edge of the earlier write, which the macro model returns as X. The macro's bit mask would not remove the forwarding, because the model returns X for a read at the edge of a write to its address whatever the mask. The mask therefore stays all ones, and every write is of the whole word.
+
+The hits are decided in M0 from ``issue_group``, which the ager's slot select chooses. The path from the ager's ``slot_count`` through ``age_slot`` and the ``issue_group`` select into the hit registers (``read_hit_one_ahead``, ``read_hit_two_ahead`` and ``read_hit_three_ahead``) is among the top's longest at placement, and the refreshed memory's read address adds one more load to ``issue_group[6:0]``. Each hit is therefore computed once, as a word hit on the 7-bit address for the refreshed word, and the master table's group hit is that word hit ANDed with the equality of bit 7. The path gains one AND2 and no second comparator.
+
 Clocks and resets
 -----------------
 
@@ -128,7 +139,7 @@ The core area is the synthesized standard-cell and macro area divided by the flo
 
 **Outline.** With the slice netlist of 3,687 um2 of cells and 1,124 um2 of macros, the core is 4,811 / 0.46 = 10,458 um2. The top's height is the south strip, the slice, the north channel and one row (3.24 + H + 10.8 + 0.27 um), and its width is twice that. The width holds two macro backs of 8.37 um, the 48 um column, four slices and three gaps of 2.16 um, so the slice width W solves 4 W\ :sup:`2` + 2 a W = 2 x 10,458 with a = (2 x 8.37 + 48 + 3 x 2.16) / 2 - 14.31 = 21.30 um. W comes to 67.18 um, above the 63.9 um that the channels need. Each macro channel is then (W - 2 x 8.37) / 2 - 8.36 = 16.86 um, rounded up to the site grid, which makes the slice 67.284 um wide, and its height is the core area over that width in pairs of rows plus a row at each edge, 156.060 um. The top is then 340.848 x 170.370 um, with slices 69.552 um apart (gaps of 2.268 um) and a logic column of 48.06 um. These two outlines stand from RTL freeze on, and the floorplan check holds each placed level to its own.
 
-**Top.** The top's own logic stands in a column of about 48 um at the west end, beside the ring, clock and scan pins on the west edge and above the report and queue-depth pins. Its five macros stand in two columns with their pin edges facing the logic: the west column is FN, the east column N. The four slices stand east of it in a row along the south edge, all in orientation N, with gaps of 2.268 um between them (the limit is 12 um). A north channel of 10.8 um above the slices carries the clock trunk and the broadcast, and a south strip of 3.24 um holds the port buffers. From west to east the south edge carries the reports, the queue depths, then each slice's descriptor and decision pins directly under that slice and in the slice's own order, 931 pins in all. The top routes on M1 to M7 and crosses the slices on M6 and M7.
+**Top.** The top's own logic stands in a column of about 48 um at the west end, beside the ring, clock and scan pins on the west edge and above the report and queue-depth pins. Its six macros stand in two columns with their pin edges facing the logic: the west column is FN, the east column N. The east column's macros start two channel heights below the top row and step down by 34.56 um (the macro height on the 2.16 um grid), so the two macros of the master table's second bank stand at 112.32 and 77.76 um and the refreshed memory below them at 43.20 um, whose halo ends about 39 um above the south strip. The report queue stands at the south end of the west column. The macro script finds the refreshed memory by its own instance and not by its place in a sorted list. The four slices stand east of it in a row along the south edge, all in orientation N, with gaps of 2.268 um between them (the limit is 12 um). A north channel of 10.8 um above the slices carries the clock trunk and the broadcast, and a south strip of 3.24 um holds the port buffers. From west to east the south edge carries the reports, the queue depths, then each slice's descriptor and decision pins directly under that slice and in the slice's own order, 931 pins in all. The top routes on M1 to M7 and crosses the slices on M6 and M7.
 
 Power grid
 ----------
@@ -149,7 +160,7 @@ Budgets
 Constraints
 -----------
 
-Each level has one SDC per mode (``func``, ``shift``) under sdc/. Every timing exception has its reason in a comment above it. The top has 14: six path exceptions in each mode and one case analysis in each. Sign-off counted 4,668 excepted endpoints on the top layout of 8e0dd25 (102 in ``func``, 4,566 in ``shift``). The endpoint lists below come from OpenSTA on that final netlist, with each mode's SDC and each exception's ``-from`` and ``-to``.
+Each level has one SDC per mode (``func``, ``shift``) under sdc/. Every timing exception has its reason in a comment above it. The top has 14: six path exceptions in each mode and one case analysis in each. Sign-off counted 4,668 excepted endpoints on the top layout of 8e0dd25 (102 in ``func``, 4,566 in ``shift``). The endpoint lists below come from OpenSTA on that final netlist, with each mode's SDC and each exception's ``-from`` and ``-to``. On the top laid out for exact aging, which adds four synchronously reset registers to the master table, sign-off counts 4,678 excepted endpoints. The lists were not read again on that netlist, so the counts below are those of 8e0dd25.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +194,7 @@ Each level has one SDC per mode (``func``, ``shift``) under sdc/. Every timing e
      - 2,236
      - The same endpoints. The reset ports are asynchronous to every clock, and sign-off asks for this pair on an asynchronous input.
 
-No exception was narrowed, because none covers more than its reason. The two crossing exceptions name clocks rather than registers, and they cover exactly the registers that launch into the other domain. A new unsynchronized crossing between the two clocks would be covered silently. Revision C's constraints name the launching registers instead (see Revision C, Constraints). The endpoint lists above were read for this table, and no automatic check repeats that reading. The ``shift`` count of the reset bound is large because the bypass reaches every register. Those registers keep their setup check at the 10 ns shift period through the bound, and only their hold on the reset path is removed. In scan test the reset ports are driven by the tester and not by the chip.
+No exception was narrowed, because none covers more than its reason. The two crossing exceptions name clocks rather than registers, and they cover exactly the registers that launch into the other domain. A new unsynchronized crossing between the two clocks would be covered silently. Revision C's constraints name the launching registers instead (see Revisions). The endpoint lists above were read for this table, and no automatic check repeats that reading. The ``shift`` count of the reset bound is large because the bypass reaches every register. Those registers keep their setup check at the 10 ns shift period through the bound, and only their hold on the reset path is removed. In scan test the reset ports are driven by the tester and not by the chip.
 
 The slice has no timing exception. Its only constraint of that kind is the case analysis on ``scan_en`` in each mode.
 
@@ -194,84 +205,70 @@ The respin changes metal masks only, so its logic must be placed in the base. Sp
 
 The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, and the base netlist already holds it: synthesis built ``~(hash_mode | zero_total)`` for the lowest-eligible select, so the change moves the select's other two loads of ``~hash_mode`` onto that net and takes no spare gate (see the run record of the respin trial).
 
-The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the status read logic, with its next state ``(flag | report_drop) & ~clear & reset_n`` from spare NOR2, NAND2 and INV gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on ``status_read``, and its output joins bit 3 of that register's input while the address is 0x01, through an AOI22 or NAND2 and an INV. A first version of the RTL patch joined ``status_read & flag`` to bit 3 directly. The bit was gone before the data left, and the respin testbench's ``drop_seen`` run failed on it. The netlist edit (``eco/change2_top.edits``) takes eleven spare gates and two spare flops. The flag's next state is one OAI22 of the inverted drop event, the core reset, the flag's own QN and the inverted keep term of the ``REPORTS_DROPPED`` counter (that counter's ``~(reset | clear)``, which the base already holds); the copy's is an AOI22 multiplexer on ``status_read`` with an inverter and a NOR2 for the reset; and bit 3 of the read register takes the base's next state ORed with the copy while ``access_address`` is 0x01, from the base's two address decode nets, through a NAND2, two NOR2 and an inverter. The two spare flops were on scan chain 18 and stay on it, and their QN nets keep their names. Both changes stay far below the 30 spare gates allowed per instance. The first placements of the edit hit pin-via pads that could not reach M2's minimum area beside other pads, and routes that the router could not clear beside the densely used spare row north of the register file; the gates were moved to spare groups one row south (see the run record of the top's respin).
+The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the register file, with its next state from spare gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on the status read, and its output joins bit 3 of that register's input while the address is 0x01. A first version of the RTL patch joined ``status_read & flag`` to bit 3 directly. The bit was gone before the data left, and the respin testbench's ``drop_seen`` run failed on it.
+
+The netlist edit (``eco/change2_top.edits``) takes thirteen spare gates and two spare flops, traced on the top's final netlist. The flag's next state is one OAI22 of the inverted drop event, the core reset, the flag's own QN and the inverted keep term of the ``REPORTS_DROPPED`` counter (that counter's ``~(reset | clear)``, which the base already holds). The copy's is an AOI22 multiplexer on the status read, with an inverter and a NOR2 for the reset. The status read is built again from the base's access, write and address decode nets by a NAND2 and a NOR2, because the router cannot reach the pin of the base's own ``status_read`` driver among the held wires. Bit 3 of the read register takes the base's next state ORed with the copy while ``access_address`` is 0x01, from the base's two address decode nets, through a NAND2, two NOR2 and an inverter. The two spare flops are on scan chain 18 and stay on it, and their QN nets keep their names. Both changes stay far below the 30 spare gates allowed per instance. Spares in the dense row beside the register file were avoided where a pin via could not reach M2's minimum area or a new pin via fell off the routing grid, and no group's tie net is rerouted unless the edit already uses that group (see the run record Exact aging in revisions A and B).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). A third added a pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``), for the setup of slice 3's scan outputs in the ``func`` mode at sign-off; they are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
+The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). A third added a pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``), for the setup of slice 3's scan outputs in the ``func`` mode at sign-off; they are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test). A fourth gave the top exact aging for design review case R1, with the refreshed memory of Exact aging in the master table. It adds the top's sixth SRAM, so the top was placed and routed again (see Top implementation). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
 
-Revision C
-----------
+Top implementation
+------------------
 
-Revision C lowers at each visit only the qualities that no report has refreshed since the row's previous visit (Interface, Aging), which closes design review case R1. Only the top is built again. The ports, clocks, modes, port budgets, register map and latencies stay as in revisions A and B. The four slices are the hardened revision B slice, reused without a change to its layout, abstract or timing views. The top's RTL carries the sticky drop flag of revision B, and the zero-total rule comes with the reused slice.
+The top is built by its own scripts under ``flow/top``, from synthesis to the timing ECO. The slice keeps the scripts under ``flow/pnr``, ``flow/scan`` and ``flow/synth`` with which it was laid out. The top keeps its outline (340.848 x 170.370 um), its pins and its four slice positions, so its abstract has the pins, outline and header of the top laid out before exact aging, and its obstructions follow its own shapes.
 
-Refreshed memory
-~~~~~~~~~~~~~~~~
-
-The 8,192 refreshed bits are held in a sixth ``fakeregfile_128x64`` at the top, so the block contains 22 SRAMs. Row *g* lies in word *g*\ [6:0], in bits 32 x *g*\ [7] + 31 to 32 x *g*\ [7], and uplink *u* of the row is bit 32 x *g*\ [7] + *u*. A word therefore pairs rows *g* and *g* + 128, as the two master table banks do at one address. The macro's read and write addresses are those of the master table (``issue_group[6:0]`` and ``write_group[6:0]``), and the initialisation writes zeros to all 128 words in the same 128 cycles as the master table.
-
-The memory follows the master table's pipeline stage for stage (Top logic). Every operation reads its word in M0 and writes the whole word in M3: a merge with its entry's bit set, and a visit with its row's half cleared. In M2 a visit selects, for each of the 32 uplinks, between the lowered and the kept quality, with the row's half of the refreshed word after forwarding as the select. The select stands after the forwarding mux and beside the existing decrement. Three 64-bit word registers stand beside the master table's three row registers, loaded at the ends of M1, M2 and M3.
-
-The refreshed word is forwarded by its 7-bit word address, not by group. An operation on row *g* + 128 that is one, two or three cycles ahead of an operation on row *g* supplies the word in the same way that the master table supplies a row of the same group: the one ahead in M2, and the two and three ahead in M1. Without this, the later operation would write back the other row's half as it was read before the earlier write, and undo that write. The three-ahead case is a read at the edge of the earlier write, which the macro model returns as X. The macro's bit mask would not remove the forwarding, because the model returns X for a read at the edge of a write to its address whatever the mask. The mask therefore stays all ones, and every write is of the whole word.
-
-Issue stage
-~~~~~~~~~~~
-
-The hits are decided in M0 from ``issue_group``, which the ager's slot select chooses. The path from the ager's ``slot_count`` through ``age_slot`` and the ``issue_group`` select into the hit registers (``read_hit_one_ahead``, ``read_hit_two_ahead`` and ``read_hit_three_ahead``) was among the top's worst at placement in revision A, at +15.9 ps in one of the two placements of its final RTL (see the run record of the top's placed timing). The new macro's read address adds one more load to ``issue_group[6:0]``. Each hit is therefore computed once, as a word hit on the 7-bit address for the refreshed word, and the master table's group hit is that word hit ANDed with the equality of bit 7. The path gains one AND2 and no second comparator. The placed timing of revision C reports this path by name.
-
-Floorplan
+Synthesis
 ~~~~~~~~~
 
-The top keeps its outline (340.848 x 170.370 um), its pins and its four slice positions, so its abstract must equal revision A's. The sixth macro stands in the east macro column in orientation N, with its pin edge facing the logic column, below the master table bank that stands in that column. The east column's macros start two channel heights below the top row and step down by 34.56 um (the macro height on the 2.16 um grid), so they stand at 112.32 and 77.76 um and the new macro at 43.20 um. Its halo then ends about 39 um above the south strip. The base's macro script assigns the banks by the order of the table macros in a sorted list, so revision C's script must find the sixth macro by its own instance and must not rely on that order.
-
-Power grid and drop
-~~~~~~~~~~~~~~~~~~~
-
-The new macro gets the same doubled M5 straps at a 1.08 um pitch as the other SRAMs, because the grid script selects every ``fakeregfile_128x64``. It draws 2 mW by the specification plus its Liberty power, about as much as each master table SRAM, so about 8.6 mW more enters the middle of its M4 strips. That is 14% more than the top's own 60.8 mW (the block's 257.2 mW less four slices at 49.1 mW). If all of revision A's 1.366% on VDD scaled with the top's own current, the drop would reach about 1.56%. The macro is read and written for every operation, where each master table macro takes only the operations of its own bank, so its access power can be up to twice theirs. At twice 8.6 mW the same scaling gives about 1.75%. Either figure is within the top's 2.0%. These are estimates, and sign-off's drop analysis of the routed top is the figure that counts.
-
-Cells
-~~~~~
-
-The plan gave about 600 added cells: 192 scan flops in the three 64-bit word registers, about 200 cells of 64-bit forwarding muxes in M1 and M2, and the 32 selects with the set and clear logic of the word. A flat synthesis of revision C's top, as the base's, gave 26,976 standard cells against revision A's 26,655, and 25,207 logic cells without buffers against 24,885, so the change itself costs about 320 logic cells. Revision C's synthesis maps the smoother in an ABC run of its own (see Placement below), which gives 28,245 standard cells and 26,326 logic cells without buffers, about 1,120 more than the flat run and still under the top's ceiling of 30,000. The new flops join the top's four core chains, about 48 on each, so chains 16 to 19 are longer than in revisions A and B.
+The top's synthesis maps the queue-level smoother in an ABC run of its own and flattens it after, with the same ABC script as the rest of the top (``flow/top/synth/synth.tcl``). In a flat run ABC mapped the smoother's threshold add, whose RTL is a parallel prefix, as a ripple carry of ten MAJ cells, 747 ps at SS without wires, and the top placed at -47.3 ps. Mapped apart, the smoother's worst path at synthesis is about 658 ps (see the run record of revision C's placed timing). The smoother's flops keep their register names under ``u_queue_level``. The top's synthesis gives 28,262 standard cells and 26,342 logic cells without buffers, under the top's ceiling of 30,000. The refreshed memory's 192 word flops join the top's four core chains, about 48 on each.
 
 Placement
 ~~~~~~~~~
 
-The sixth macro takes rows from the logic column, and the top's cells then need a density of at least 0.56 of the free area where revision A needed 0.53 (the placer's own estimate). At revision A's target density of 0.60 the placer spread one smoother uplink along the rows at the south edge, and the top placed at -136.9 ps. Revision C places at a target of 0.64, which keeps revision A's margin of 0.02 over the density that uses 90% of the free area. With the base's flat synthesis its placed WNS was -47.3 ps, 5.3 ps outside the plan's -42 ps, on the smoother's threshold compares, and a target of 0.68 placed at -52.9 ps (the run record of revision C's top). The cause was synthesis, not placement: in the flat run ABC mapped revision C's copy of the smoother's threshold add, whose RTL is a parallel prefix, as a ripple carry of MAJ cells, 747 ps at SS without wires where revision A's flat run of the same RTL gave 632 ps. Revision C's synthesis (``flow/revc/synth/synth.tcl``) therefore keeps the smoother apart through ABC, with the same script, and flattens it after; its flops keep their register names, the smoother's own under ``u_queue_level``. The smoother's worst path at synthesis is then 658 ps, and the top places at -18.8 ps at the target of 0.64, with no overflow in the placement's global route (see the run record of revision C's placed timing). From that placed database with ideal clocks at SS, the issue-stage hit registers keep +169.2 ps (``read_hit_three_ahead``) to +176.3 ps and the word hits +170.9 ps of setup.
+The sixth macro takes rows from the logic column, and the top's cells then need a density of at least 0.56 of the free area (the placer's own estimate). At a target of 0.60 the placer spread one smoother uplink along the rows at the south edge. The top places at a target of 0.64, a margin of 0.02 over the density that uses 90% of the free area. Its placed WNS at SS with ideal clocks is -36.2 ps, against the plan's -42 ps, with no overflow in the placement's global route (see the run record Exact aging in revisions A and B).
 
 Clock tree
 ~~~~~~~~~~
 
-The top's tree is built again, so revision C also takes up the largest cost of revision A's top, its hold buffers. The final top of revision A holds 6,742 of them. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). Revision C aims at half as many hold buffers, by aligning the slice pins at both corners and by ordering each scan chain by clock tap, and not by adding margin elsewhere.
+Hold buffers were the largest cost of the top laid out before exact aging: its final database held 6,742 of them. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). The top's tree therefore aligns the slice pins at both corners and orders each scan chain by clock leaf.
 
-The alignment at both corners cannot come from one kind of buffer. The slice's view scales its insertion delay by 177/266 from SS to FF, while the top's LVT tree scales by about 0.53, so a slice aligned at SS is late at FF. Revision C builds the trunk's branch to the slice pins, and the buffers that pad it, of RVT cells, whose delay falls by about half from SS to FF, and keeps the top's own tree in LVT. The slices then stand 23 to 38 ps after the taps' median at FF instead of about 55. An SLVT tree for the top's own registers aligned the slices within 12 ps, but it lengthened every register's clock at FF, and with it the on-chip variation that hold repair answers, so it was dropped.
+The alignment at both corners cannot come from one kind of buffer. The slice's view scales its insertion delay by 177/266 from SS to FF, while the top's LVT tree scales by about 0.53, so a slice aligned at SS is late at FF. The trunk's branch to the slice pins, and the buffers that pad it, are therefore RVT cells, whose delay falls by about half from SS to FF, and the top's own tree is LVT. The slices then stand 23 to 38 ps after the taps' median at FF instead of about 55. An SLVT tree for the top's own registers aligned the slices within 12 ps, but it lengthened every register's clock at FF, and with it the on-chip variation that hold repair answers.
 
-Ordering the chains by the twelve trunk taps at placement left 2,719 hold buffers on scan inputs in the first tree run (revision A: 2,548), because a link between two leaves of one tap still sees the variation of both branches below the tap, some 20 ps at FF. The tree stage therefore orders each core chain again once the leaves exist: the chain keeps its flops and its two end units, and takes its other flops leaf by leaf, the leaves in the order in which the placed chain first reached them (``flow/revc/scan/order_by_leaf.tcl``). From the first tree run (SLVT tree, chains by tap) to the second (LVT tree, chains by leaf), the endpoints under the repair's margin before repair fell from 3,185 to 1,742, the scan inputs among them from 2,096 to 612, and the hold buffers at the tree from 6,734 to 4,585 (revision A: 6,180).
+The tree stage orders each core chain again once the leaves exist: the chain keeps its flops and its two end units, and takes its other flops leaf by leaf, the leaves in the order in which the placed chain first reached them (``flow/top/scan/order_by_leaf.tcl``). A link between two leaves of one trunk tap would still see the variation of both branches below the tap, some 20 ps at FF.
 
-What remains is mostly the input ports. The queue depths (384 bits) and the reports (64 bits) have a minimum input delay of 0 against the register nearest the mean clock arrival. At FF the late derate on the capturing register's whole clock path, about 38 ps, then comes on top of the uncertainty and the repair margin of 15 ps, and each depth bit takes five or six hold buffers. The counts by kind are in the run record of revision C's top.
+What remains of the hold buffers is mostly on the input ports. The queue depths (384 bits) and the reports (64 bits) have a minimum input delay of 0 against the register nearest the mean clock arrival. At FF the late derate on the capturing register's whole clock path, about 38 ps, then comes on top of the uncertainty and the repair margin of 15 ps, and each depth bit takes five or six hold buffers. The top's final database holds 5,061 hold buffers, against the aim of half of 6,742 (see Other open items in the README).
 
-Constraints
-~~~~~~~~~~~
+Timing ECO
+~~~~~~~~~~
 
-The top's SDC is written again for revision C (``sdc/aps_top_revc.func.sdc`` and ``sdc/aps_top_revc.shift.sdc``), with one change of method. Each crossing exception names its launching registers by their RTL names and goes ``-to`` the other clock:
+The top's timing ECO (``flow/top/pnr/eco.tcl``) makes threshold swaps only, which move no cell and change no wire. Setup is repaired to 10 ps and hold to 7 ps. Every path that starts at an input port or at a slice gets 40 ps of setup margin at SS, because flat timing with the slices counts the port budgets from a reference 28.7 ps later than the top's own timing does, and finds a slice output 26.4 ps later than the slice's timing view gives it (runs/2026-12-25-revision-c-top.rst). Paths into a slice keep 60 ps of setup in the slice's view, since flat timing found one at least 50.4 ps worse than the view. Each swap keeps the hold margin at FF.
+
+Hold is repaired in three steps. The data-path swaps take the first cell of a path that has a slower flavour and the setup slack. Where a slice's inputs stay under the hold margin at FF, every buffer that drives one slice's clock pin alone, then the trunk buffers that feed only slices, nearest the slices first, are swapped one flavour faster, so the slice's clock pin arrives earlier. Where a path is left under the margin with no slower flavour on it, its capturing register's leaf clock buffer is swapped faster. Each clock swap stays only if the hold it targets improves and the setup and hold of every other path through the changed clock keep their margins (runs/2026-12-26-revision-c-hold.rst, runs/2026-12-26-revision-c-placed-timing.rst).
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The refreshed memory gets the same doubled M5 straps at a 1.08 um pitch as the other SRAMs, because the grid script selects every ``fakeregfile_128x64``. It is read and written for every operation, where each master table macro takes only the operations of its own bank, so its access power can be up to twice theirs. Sign-off reads 1.368% on VDD for the top, within its 2.0%.
+
+Revisions
+---------
+
+Revision A is the base. Revision B is a metal-only respin of revision A with two changes (see Respin provisions). Revision C is revision B's sources with the top placed and routed again by the top's scripts, over the revision B slice. The ports, clocks, modes, port budgets, register map and latencies are the same in all three.
+
+Revision B is a patch series on a copy of the RTL, testbench and model (``eco/change1_zero_total_hash.patch``, ``eco/change1_bench.patch``, ``eco/change2_drop_seen.patch``, ``eco/change2_bench.patch``), and two netlist edits on the final databases of revision A, routed by ``flow/eco/metal_eco.py`` (``flow/respin.mk``). Revision C applies the same series (``flow/revc.mk``). Its design file (``designs/aps_top_revc.json``) lists the patched slice RTL, so its testbench sees the zero-total rule of the slices that its layout holds. Its slices are revision B's, reused with their layout, abstract, timing views and sign-off run.
+
+Revision C's constraints (``sdc/aps_top_revc.func.sdc`` and ``sdc/aps_top_revc.shift.sdc``) differ from the top's in one method. Each crossing exception names its launching registers by their RTL names and goes ``-to`` the other clock:
 
 * From ``ring_clk``: ``request``, ``request_write``, ``request_address`` and ``request_data`` in the ring node, 26 registers.
 * From ``clk``: ``read_data``, ``acknowledge`` and ``core_in_reset`` in the ring port, 18 registers.
 
-A crossing from any other register is then timed as a path between the two clocks, and fails. Numbered cells of the netlist are never named, because synthesis renumbers them. Three of the 29 endpoints from ``ring_clk`` in revision A exist only as numbered cells. In revision A these registers reached 18 endpoints in the ``ring_clk`` domain and 29 in the ``clk`` domain, in each mode. Revision C's counts are compared with these, and any difference must be one that the loads of the named registers explain. Every other exception is kept with its reason.
+A crossing from any other register is then timed as a path between the two clocks, and fails. Numbered cells of the netlist are never named, because synthesis renumbers them, and the constraints stop when they find other than 26 and 18 launching registers.
+
+Each configuration has its own sign-off configuration under ``signoff/``. Revision C's names the revision B slice as its macro and has no frozen table, since every layer of its top is new. The project's own checks run on every top: the floorplan, the crossings over the slices, the spares (at least 3% of instances, every cell within 20 um of one), the scan shift of every chain, the four-state reset simulation, the SLVT share, and flat timing with the slices of the same revision.
 
 Build and release
 ~~~~~~~~~~~~~~~~~
 
-Revisions A and B are built and signed off exactly as in release 1.0. Their sources, patches and scripts do not change, and they run at a pinned 12 threads, because the router's result depends on the thread count. Their hand-off netlists and abstracts must equal the checksums that the release 1.0 record gives, and ``make signoff`` fails on any difference. A release 1.0 GDS carries its write date, so from release 1.1 on the GDS is written without one, and an unchanged layout gives the same bytes.
-
-Revision C has its own flow scripts under ``flow/revc`` and its own make include, ``flow/revc.mk``. Both stand outside the base's script hash, as the respin's do, so editing them reruns nothing of A or B. Revision C is a patch series on a copy of the RTL, testbench and model: revision B's whole series in its order (``eco/change1_zero_total_hash.patch``, ``eco/change1_bench.patch``, ``eco/change2_drop_seen.patch``, ``eco/change2_bench.patch``), then ``eco/revc_aging.patch`` and ``eco/revc_bench.patch``. Its design file (``designs/aps_top_revc.json``) lists the patched slice RTL, so its testbench sees the zero-total rule of the slices that its layout holds. The slices are revision B's, reused with their layout, abstract, timing views and sign-off run.
-
-Its sign-off configuration ``signoff/aps_top_revc.toml`` includes the top's limits and common settings, names the revision B slice as its macro, and has no frozen table, since every layer is new. The project's own checks run on it as on the other tops: the floorplan, the crossings over the slices, the spares (at least 3% of instances, every cell within 20 um of one), the scan shift of every chain, the four-state reset simulation, the SLVT share, and flat timing with the revision B slices.
-
-Revision C's timing ECO adds one step to the base's threshold swaps. Every path that starts at an input port or at a slice gets 40 ps of setup margin at SS, because flat timing with the slices counts the port budgets from a reference 28.7 ps later than the top's own timing does, and finds a slice output 26.4 ps later than the slice's timing view gives it (runs/2026-12-25-revision-c-top.rst). The step swaps the cells of those paths one flavour faster, in path order, while each swapped cell keeps the 6 ps hold margin at FF. Like every other swap it moves no cell and changes no wire.
-
-After release 1.1 the ECO gained two hold steps for revision C, which must keep revision A's +6.3 ps of hold. Where a slice's inputs are under the hold margin at FF, the buffers that end the slice's clock branch are swapped one flavour faster, so the slice's clock pin arrives earlier. Where a path is left under the margin with no slower flavour on it, its capturing register's leaf clock buffer is swapped faster. Each swap stays only if the hold it targets improves and the setup and hold of every other path through the changed clock keep their margins. The hold margin for revision C is 7 ps (runs/2026-12-26-revision-c-hold.rst). With revision C's own synthesis the route left the descriptor inputs of slices 1 and 2 under hold by 7.8 and 6.9 ps, more than the balance buffers can take back, so the slice step now takes every buffer that drives one slice's clock pin alone (the balance buffers and the delay buffers ahead of them), then the trunk buffers that feed only slices, nearest the slices first. Paths into a slice keep 60 ps of setup in the slice's view, since flat timing found one at least 50.4 ps worse than the view, and they take faster cells before a trunk swap so that the trunk swap can keep it. The data-path hold swaps take the first cell of a path that has a slower flavour and the setup slack, and run a second round after the slice clocks (see the run record of revision C's placed timing).
-
-Release 1.1 is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C, followed by ``signoff run --release`` on all five configurations. Its hand-off views add revision C's.
+Every level runs at a pinned 12 threads, because the router's result depends on the thread count. The GDS is written without a date, so an unchanged layout gives the same bytes. A release is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C and writes their hand-off views, followed by ``signoff run --release`` on all five configurations. ``make release_compare`` then holds both revisions' slice netlists and abstracts to the checksums of release 1.0, since the slices have not changed since.

@@ -519,3 +519,30 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - 0
      - flat timing +5.3 ps setup, +3.0 ps hold; 4,887 hold buffers; not in a release; see runs/2026-12-26-revision-c-placed-timing.rst
+   * - exact aging in revisions A and B: revision A's top from the sources with the refreshed memory, placement (working build)
+     - top A
+     - placed
+     - -36.2
+     - -108.0
+     - -
+     - 0
+     - -
+     - plan -42 ps; see runs/2026-12-26-exact-aging-revisions-a-b.rst
+   * - exact aging: revision A's top routed, timing ECO and sign-off (working build)
+     - top A
+     - sign-off PASS
+     - +12.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 30 checks after the record was renewed; flat timing +6.4 ps setup, +5.3 ps hold; 38,155 cells, 5,061 hold buffers; not in a release
+   * - exact aging: change 2 traced and routed again on revision A's new top (working build)
+     - top B
+     - sign-off PASS
+     - +12.3
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 15 of 30 spare gates, 29 nets rerouted, 19 layers through M1 equal; flat timing +6.3 ps setup, +5.3 ps hold; after a first route whose reset load cost 17.5 ps of setup; not in a release

@@ -28,35 +28,35 @@ aps_slice_respin,wire_length_um,193969
 aps_top,bench_cycles,5543
 aps_top,bench_decisions_per_cycle,4
 aps_top,bench_latency_cycles,9
-aps_top,cell_area_um2,5463.3
+aps_top,cell_area_um2,5628.62
 aps_top,core_area_um2,57886.2
 aps_top,die_area_um2,58070.3
-aps_top,excepted_endpoints,4668
+aps_top,excepted_endpoints,4678
 aps_top,exceptions,14
-aps_top,hold_slack_ns,0.005687
+aps_top,hold_slack_ns,0.007679
 aps_top,max_delays_ns,10.833
 aps_top,period_ns,0.833
-aps_top,power_mw,257.11
-aps_top,setup_slack_ns,0.008655
-aps_top,synth_cells,26655
-aps_top,timed_endpoints,24116
-aps_top,wire_length_um,285456
+aps_top,power_mw,266.314
+aps_top,setup_slack_ns,0.012641
+aps_top,synth_cells,28262
+aps_top,timed_endpoints,25082
+aps_top,wire_length_um,309309
 aps_top_respin,bench_cycles,5543
 aps_top_respin,bench_decisions_per_cycle,4
 aps_top_respin,bench_latency_cycles,9
-aps_top_respin,cell_area_um2,5505.61
+aps_top_respin,cell_area_um2,5628.62
 aps_top_respin,core_area_um2,57886.2
 aps_top_respin,die_area_um2,58070.3
-aps_top_respin,excepted_endpoints,4672
+aps_top_respin,excepted_endpoints,4682
 aps_top_respin,exceptions,14
-aps_top_respin,hold_slack_ns,0.006269
+aps_top_respin,hold_slack_ns,0.007679
 aps_top_respin,max_delays_ns,10.833
 aps_top_respin,period_ns,0.833
-aps_top_respin,power_mw,257.191
-aps_top_respin,setup_slack_ns,0.009904
-aps_top_respin,synth_cells,26211
-aps_top_respin,timed_endpoints,24122
-aps_top_respin,wire_length_um,286592
+aps_top_respin,power_mw,266.315
+aps_top_respin,setup_slack_ns,0.012277
+aps_top_respin,synth_cells,28245
+aps_top_respin,timed_endpoints,25086
+aps_top_respin,wire_length_um,309535
 aps_top_revc,bench_cycles,5543
 aps_top_revc,bench_decisions_per_cycle,4
 aps_top_revc,bench_latency_cycles,9

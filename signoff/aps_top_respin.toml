@@ -28,13 +28,14 @@ report = "build/signoff/aps_slice_respin/report.json"
 start = "build/aps_top/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
-# A spare gate's output, and a driver that had no load in the base, has no pin via there: the change
-# adds a VIA12 on it, and the router added two on spare XOR2 inputs of the tie nets that it rerouted.
+# A spare gate's output has no pin via in the base: the change adds a VIA12 on each of its thirteen
+# gates' outputs, and the router added one on a spare XOR2 input of a tie net that it rerouted.
 # The frozen check counts a VIA12 as a change of M1, since its pad lies on M1. Each pad lies inside the
 # pin's own M1, so the M1 mask is unchanged: scripts/gds_xor.py finds no difference through M1.
-except = ["drop_seen_drop_n", "drop_seen_keep_n", "drop_seen_next", "drop_seen_read_held", "drop_seen_read_held_n",
-          "drop_seen_read_next", "drop_seen_status_bit", "drop_seen_status_read_n", "own_read_3_next", "own_read_3_next_n",
-          "status_address_n", "u_register_file.status_read", "u_report_queue.report_drop", "spare_14_low", "spare_3_low"]
+except = ["drop_seen_drop_n", "drop_seen_keep_n", "drop_seen_next", "drop_seen_read_access_n", "drop_seen_read_held",
+          "drop_seen_read_held_n", "drop_seen_read_next", "drop_seen_status_bit", "drop_seen_status_read",
+          "drop_seen_status_read_n", "own_read_3_next", "own_read_3_next_n", "status_address_n",
+          "spare_11_low"]
 reason = "metal-only respin: every cell, its place and every shape through M1 stay as in the base; the listed nets' new VIA12 pads lie inside their pins' M1, which the GDS XOR through M1 confirms"
 
 [[goal]]
