@@ -12,7 +12,7 @@ The picture is the whole block of revision A from the final databases of the wor
 
 Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
 
-Main has moved on from release 1.1. Revisions A and B now age exactly: the top keeps a refreshed bit for each of the 8,192 entries of the master table in a sixth SRAM, and a visit lowers only the entries that no report wrote since the row's previous visit (Interface, Aging; design review case R1). Releases 1.0 and 1.1 shipped A and B with an ager that lowered every quality of a visited row, so a path reported with quality 1 every 2,048 cycles read 0 in 45.2% of its lookups (`+test=r1` on release 1.1's master table: 30,084 of 66,576); in main it reads 0 in none. Revision A's top was therefore placed and routed again with the top's own scripts (`flow/top`, which revision C's top had used), and revision B's change 2 was traced and routed again as a metal-only ECO on that new top. The slices are unchanged and rebuild to release 1.0's netlists and abstracts. Revision C's sources are now revision B's: its RTL is the same as before, and it was not built again (below). The figures of the new tops are from the working build of this change (runs/2026-12-26-exact-aging-revisions-a-b.rst), not from a release run; release 1.2 is not made, and the table below gives release 1.1's figures.
+Main has moved on from release 1.1. Revisions A and B now age exactly: the top keeps a refreshed bit for each of the 8,192 entries of the master table in a sixth SRAM, and a visit lowers only the entries that no report wrote since the row's previous visit (Interface, Aging; design review case R1). Releases 1.0 and 1.1 shipped A and B with an ager that lowered every quality of a visited row, so a path reported with quality 1 every 2,048 cycles read 0 in 45.2% of its lookups (`+test=r1` on release 1.1's master table: 30,084 of 66,576); in main it reads 0 in none. Revision A's top was therefore placed and routed again with the top's own scripts (`flow/top`, which revision C's top had used), and revision B's change 2 was traced and routed again as a metal-only ECO on that new top. The slices are unchanged and rebuild to release 1.0's netlists and abstracts. Revision C's sources are now revision B's: its RTL is the same as before, and it was not built again (below). The figures of the new tops are from the working build of this change (runs/2026-12-26-exact-aging-revisions-a-b.rst), not from a release run. Release 1.2 is not made, and the second table below gives release 1.1's figures.
 
 | Main's working build | Rev. A top | Rev. B top |
 |---|---|---|
@@ -71,11 +71,11 @@ The slice's figures below are from the release 1.1 run (the slices are unchanged
 | Placed timing | WNS >= -42 ps | slice +44.6 ps; top -36.2 ps | same runs; earlier runs in runs/README.rst |
 | SLVT share per level | <= 25% | slice 0.7%; top 1.5% | same runs, `scripts/slvt_share.py` on each final DEF |
 | Utilization of a partition | 52% on the final database | 52.4% | same run, slice sign-off |
-| Outline | frozen at RTL freeze | slice 67.284 x 156.060 um (10,500 um2, goal at most 10,501); top 340.848 x 170.370 um (58,070 um2, goal at most 58,071), 2.0006:1 | same run, sign-off goals and the floorplan check |
-| Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | same run, floorplan check |
-| Top nets over the slices | none longer than the 150 um wire limit | 0 nets with pins on both sides of the slices, 0 routed stretches over 150 um | same run, `scripts/slice_crossings.py` |
+| Outline | frozen at RTL freeze | slice 67.284 x 156.060 um (10,500 um2, goal at most 10,501); top 340.848 x 170.370 um (58,070 um2, goal at most 58,071), 2.0006:1 | same runs, sign-off goals and the floorplan check |
+| Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | same runs, floorplan check |
+| Top nets over the slices | none longer than the 150 um wire limit | 0 nets with pins on both sides of the slices, 0 routed stretches over 150 um | same runs, `scripts/slice_crossings.py` |
 | Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top 4.21% (4.44% without taps), 9.7 um | same runs, `make check_spares` |
-| Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports, each slice chain with a pipeline register at both ends in the top; the shift simulation passes every chain of both final layouts | same run, `scripts/scan_shift_sim.py` |
+| Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports, each slice chain with a pipeline register at both ends in the top; the shift simulation passes every chain of both final layouts | same runs, `scripts/scan_shift_sim.py` |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.318%; top 1.368% (VDD), 1.302% (VSS) | same runs |
 | Power on the workload | - | slice 49.1 mW each; top 266.3 mW with its four slices and 22 SRAMs | same runs |
 | DRC, LVS | clean | slice 0 markers, LVS pass; top 0 markers on the deck's 126 sampled windows, LVS pass | same runs |
@@ -94,7 +94,7 @@ Both changes are specified in the interface document (Decision; Registers); thei
 
 ### Revision C
 
-Revision C is revision B's sources with the top placed and routed again by the top's scripts, over the revision B slice, and behaves as revision B does. Until this change it was the only revision with exact aging, as a patch of its own. Its RTL and constraints are those of 37e8e36, its scripts differ from them only in their folder and in comments, and its testbench only in the order of its tasks, so its layout was not built again for this change, and its figures are those of 37e8e36's working build: SIGNOFF PASS (30 checks), setup +10.6 ps, hold +7.2 ps, flat timing +5.3 ps and +3.0 ps, 4,887 hold buffers (runs/2026-12-26-revision-c-placed-timing.rst). `REVISION=C scripts/respin_bench.sh` passes its 28 runs on the new sources. Release 1.1's revision C places at -47.3 ps and signs off at hold +1.0 ps (Release 1.1 figures above); main's meets the plan's -42 ps (-18.8 ps) and revision A's hold. The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout, so `scripts/lef_compare.py --new-layout` checks it.
+Revision C is revision B's sources with the top placed and routed again by the top's scripts, over the revision B slice, and behaves as revision B does. Until this change it was the only revision with exact aging, as a patch of its own. Its RTL and constraints are those of 37e8e36, its scripts differ from them only in their folder and in comments, and its testbench only in the order of its tasks, so its layout was not built again for this change, and its figures are those of 37e8e36's working build: SIGNOFF PASS (30 checks), setup +10.6 ps, hold +7.2 ps, flat timing +5.3 ps and +3.0 ps, 4,887 hold buffers (runs/2026-12-26-revision-c-placed-timing.rst). `REVISION=C scripts/respin_bench.sh` passes its 28 runs on the new sources. Release 1.1's revision C places at -47.3 ps and signs off at hold +1.0 ps (Release 1.1 figures above); main's meets the plan's -42 ps (-18.8 ps) and release 1.1's revision A hold of +6.3 ps. The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout, so `scripts/lef_compare.py --new-layout` checks it.
 
 <img src="runs/aps_top_revc_route.png" alt="Revision C top, routed" width="600">
 
