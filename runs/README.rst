@@ -501,7 +501,7 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - 0
      - -
      - was -47.3 ps with the flat synthesis; plan -42 ps; see runs/2026-12-26-revision-c-placed-timing.rst
-   * - release 1.2 attempt: make signoff of 1d8bc63 from an empty build folder
+   * - release attempt: make signoff of 1d8bc63 from an empty build folder
      - both levels, revisions A and B; top of revision C
      - failed on C: sign-off FAIL (slack, record)
      - +5.2, +10.1; B +4.3, +9.9; C +10.6
@@ -546,3 +546,12 @@ Each row is one run that decided something. Setup is at SS and hold at FF, each 
      - -
      - 0
      - 15 of 30 spare gates, 29 nets rerouted, 19 layers through M1 equal; flat timing +6.3 ps setup, +5.3 ps hold; after a first route whose reset load cost 17.5 ps of setup; not in a release
+   * - release run of 4edb26d from an empty build folder, ``--release`` on all five configurations
+     - both levels, revisions A and B; top of revision C
+     - release 1.2, sign-off PASS
+     - +5.2, +12.6; B +4.3, +12.3; C +10.6
+     - 0
+     - +4.7, +7.7; B +4.7, +7.7; C +7.2
+     - 0
+     - 0
+     - 59 of 59 steps pass in 197 minutes; flat timing +6.4, +6.3 and +5.3 ps setup, +5.3, +5.3 and +3.0 ps hold; see runs/2026-12-27-release-1-2.rst
