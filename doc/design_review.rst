@@ -177,7 +177,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
    * - E4
      - ``make release_compare`` held the netlists and abstracts of both levels of revisions A and B to release 1.0, so it must fail on the new tops, and the plan's claim that it holds only the slices had no support in the script.
      - medium
-     - The comparison takes the levels that it holds (``--levels``), and ``make signoff`` holds the slices, which are unchanged. The tops are reported against release 1.0 until a release records their checksums.
+     - The comparison takes the levels that it holds (``--levels``), and ``make signoff`` holds the slices, which are unchanged. The tops' views are reported against release 1.0's and do not fail it.
      - ``scripts/compare_release.py`` with ``--levels aps_slice``: both slices equal release 1.0, and a slice abstract with one added line fails it
    * - E5
      - The interface document still gave revisions A and B the old aging, in the Aging section, the Exact aging table and the Revisions table, so a testbench written from it fails on the new RTL.
@@ -185,7 +185,7 @@ Test names are the testbench runs (``slice:`` for the slice testbench, ``top:`` 
      - The document states the refreshed-bit rule for every revision.
      - ``top:aging``, ``top:refresh`` and ``top:r1`` of every revision, which expect exact aging
    * - E6
-     - Revision C now has revision B's function, with a top laid out again, yet a release still needs its sign-off: the release 1.2 attempt failed on revision C alone.
+     - Revision C now has revision B's function, with a top laid out again, yet a release still needs its sign-off: the release attempt of 1d8bc63 failed on revision C alone.
      - medium
      - Revision C stays a delivered revision, so a release still signs it off. The README lists this.
      - ``make signoff``

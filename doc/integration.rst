@@ -25,10 +25,10 @@ Revisions A and B have the same cells in the same places and the same layers thr
 
 Change 2 awaits approval. ``make respin CHANGE1_ONLY=1`` builds a respin with change 1 alone: the top then keeps every net of its own as in the base and takes the respin slice's views and layout. The revision B that is signed off carries both changes.
 
-Exact aging and earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Exact aging
+~~~~~~~~~~~
 
-Every revision ages exactly (Interface, Aging): each of the 8,192 entries has a refreshed bit, which a merged report sets, and a visit lowers only the qualities whose bit is 0. The bits are held in a sixth ``fakeregfile_128x64`` at the top, so the top has six SRAMs and the block 22. Releases 1.0 and 1.1 shipped revisions A and B with an ager that lowered every quality of a visited row, even one that a report wrote a cycle earlier (design review case R1). Their tops were therefore placed and routed again: revision A's top is a new layout, and revision B's top is a metal-only respin of that new layout. The slices of both revisions are unchanged since release 1.0. The pins, pin order, outline (340.848 x 170.370 um), ports, clocks, resets, port timing, supply pins and register map of the top are unchanged too, so a chip built for an earlier release takes the new revisions with no change beyond the views. The ``ID`` register reads 0xA957 in every revision and release, so software cannot tell them apart.
+Every revision ages exactly (Interface, Aging): each of the 8,192 entries has a refreshed bit, which a merged report sets, and a visit lowers only the qualities whose bit is 0. The bits are held in a sixth ``fakeregfile_128x64`` at the top, so the top has six SRAMs and the block 22. Releases 1.0 and 1.1 carry an ager that lowers every quality of a visited row, even one that a report wrote a cycle earlier (design review case R1), and their tops are different layouts from release 1.2's. The slices of revisions A and B are the same in all three releases. The pins, pin order, outline (340.848 x 170.370 um), ports, clocks, resets, port timing, supply pins and register map of the top are the same in every release too, so a chip built for an earlier release takes release 1.2 with no change beyond the views. The ``ID`` register reads 0xA957 in every revision and release, so software cannot tell them apart.
 
 Revision C
 ~~~~~~~~~~
@@ -58,7 +58,7 @@ Hand-off views
    * - Constraints, one mode each
      - ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
 
-One SPEF is handed off for each level and revision, and you use it at every corner. The ASAP7 kit has a single set of RC rules, so sign-off's extraction writes the same parasitics for SS, TT and FF (the three files of release 1.0 have one checksum at every level). The hand-off rule compares the three files and fails if they ever differ. The corners therefore differ only in their cell timing, not in their wires.
+One SPEF is handed off for each level and revision, and you use it at every corner. The ASAP7 kit has a single set of RC rules, so sign-off's extraction writes the same parasitics for SS, TT and FF (the three files of each level had one checksum in release 1.0, which handed off all three). The hand-off rule compares the three files and fails if they ever differ. The corners therefore differ only in their cell timing, not in their wires.
 
 Revision C's folder holds the views of both levels as well. Its ``aps_slice`` views are copies of revision B's, since revision C reuses that slice, and its ``aps_top`` constraints are revision C's own (``sdc/aps_top_revc.func.sdc`` and ``sdc/aps_top_revc.shift.sdc``), written under the usual names.
 
@@ -66,12 +66,38 @@ Use the ``aps_top`` views to integrate the block. The ``aps_slice`` views are th
 
 Each timing view is written in a session of its own with one corner loaded, from the functional SDC without a driving cell on ``clk``, so that a view carries neither another corner's clock to output nor the driver's delay. The SRAM models are typical-only, so every figure that rests on them is an estimate with a 10% derate.
 
-Release 1.0
-~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.0 is commit 1303e06: its ``make signoff`` passed every step and each of the four sign-off configurations passed ``signoff run --release``. The checksums of its hand-off views are in the release's run record (runs/2026-12-25-release-1-0.rst), and ``runs/release-1-0.sha256`` holds the same lines, extracted from the record by ``make release_reference``.
+A release is one ``make signoff`` of one commit from an empty build folder, followed by ``signoff run --release`` on all five configurations. Its run record lists the checksums of every hand-off view, and ``make release_reference`` extracts them into a checksum file under ``runs/``.
 
-The slices of revisions A and B must rebuild exactly as released. ``make release_compare``, which ``make signoff`` runs after the hand-off, compares the slice netlist and abstract of revisions A and B in ``build/handoff`` with those checksums. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The tops of revisions A and B were laid out again for exact aging, so their views are reported against release 1.0's and no release holds them yet. The released views stay the reference. The GDS, Liberty, SPEF and SDC files are compared and reported, but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat. From release 1.1 on the GDS is written without a date, so an unchanged layout gives the same bytes. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder. Release 1.1's hand-off checksums, all three revisions, are in ``runs/release-1-1.sha256``, written by ``make release_reference RELEASE_RECORD=runs/2026-12-26-release-1-1.rst RELEASE_REFERENCE=runs/release-1-1.sha256`` from the release 1.1 run record; Release 1.1 repeats release 1.0's netlists and abstracts of revisions A and B.
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Revisions
+     - Aging
+     - Run record, checksums
+   * - 1.0
+     - 1303e06
+     - A, B
+     - every quality of a visited row
+     - runs/2026-12-25-release-1-0.rst, ``runs/release-1-0.sha256``
+   * - 1.1
+     - 752090e
+     - A, B, C
+     - A and B every quality of a visited row, C exact
+     - runs/2026-12-26-release-1-1.rst, ``runs/release-1-1.sha256``
+   * - 1.2
+     - 4edb26d
+     - A, B, C
+     - exact in every revision
+     - runs/2026-12-27-release-1-2.rst, ``runs/release-1-2.sha256``
+
+Release 1.0's base stages came from an earlier run of the same clone, so it is not one run from an empty build folder. Releases 1.1 and 1.2 are.
+
+``make release_compare``, which ``make signoff`` runs after the hand-off, holds the slice netlist and abstract of revisions A and B in ``build/handoff`` to release 1.0's checksums, so the slices must rebuild exactly as first released. It fails on any difference, on a missing file and on a line of the reference file that it cannot read, and it names each file that differs. The other views, the tops' among them, are compared and reported but do not fail it. Release 1.0 wrote the date into each GDS, so its GDS checksums cannot repeat, and from release 1.1 on the GDS is written without a date. The compare also writes the checksums of every final DEF (both levels of revisions A and B and revision C's top) to ``build/handoff/final_defs.sha256``, relative to the build folder.
 
 Rebuilding each revision
 ------------------------

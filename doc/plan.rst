@@ -35,14 +35,14 @@ Levels
      -
      - 119,000
      - 152,366
-     - 184,855
+     - 185,055
      - 22
 
 The table gives revision A. Revision B adds no cell, because both its changes use spare cells, and revision C's top is synthesized from revision B's sources (see Revisions). The top's sixth SRAM holds the refreshed bits of exact aging (see Exact aging), so the block has one SRAM more than the 21 of the requirements' estimate.
 
 The slice is hardened once and placed four times. It is instantiated without a parameter override, so ``UPLINKS``, the number of uplinks weighed per lookup, is set by its default value. The requirements allow 24 to 32 uplinks, and the table row always holds 32. ``UPLINKS`` is 24, the lowest value they accept, because it gives the count nearest the plan: 31,026 cells against 39,890 at 32.
 
-The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` on the synthesized netlists and the final DEFs. The slice's come from the whole run of b4d339b (see the run record Closure: nets over the slices, and the whole run), and the top's from the build recorded in the run record Exact aging in revisions A and B. The design is 1.28 times the plan at synthesis and 1.55 times in its final databases. Neither level was padded or cut to meet the plan. The whole run of b4d339b, whose top had five SRAMs and 26,655 cells at synthesis, showed where the plan falls short (``scripts/cell_kinds.py`` sorts the cells by kind):
+The measured counts are standard cells (logic, flops, buffers, clock gates and tie cells) without taps, end caps, fill and macros, counted by ``scripts/cell_count.py`` on the synthesized netlists and the final DEFs. They come from the release 1.2 run (see the run record Release 1.2), whose slice is that of the whole run of b4d339b (see the run record Closure: nets over the slices, and the whole run). The design is 1.28 times the plan at synthesis and 1.56 times in its final databases. Neither level was padded or cut to meet the plan. The whole run of b4d339b, whose top had five SRAMs and 26,655 cells at synthesis, showed where the plan falls short (``scripts/cell_kinds.py`` sorts the cells by kind):
 
 * The synthesized logic alone exceeds the plan. Logic, flops, clock gates and tie cells come to 140,569 cells across the design before any buffer, 18% over 119,000. The top is furthest over, at 1.78 times its 15,000.
 * Most of the slice is per uplink. The in-flight counters and the weight stage are about 12,160 and 9,050 of its 31,026 cells, measured in synthesis runs outside the flow that kept one of them as a unit.
@@ -205,19 +205,38 @@ The respin changes metal masks only, so its logic must be placed in the base. Sp
 
 The first change makes a zero total select the hash uplink, with its eligibility fallback, as hash mode already does. At P7 the selection is ``hash_mode ? hash_choice : (zero_total ? lowest_eligible : drawn)``, so the change replaces the select of the first multiplexer by ``hash_mode | zero_total``. That is one OR gate, and the base netlist already holds it: synthesis built ``~(hash_mode | zero_total)`` for the lowest-eligible select, so the change moves the select's other two loads of ``~hash_mode`` onto that net and takes no spare gate (see the run record of the respin trial).
 
-The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the register file, with its next state from spare gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on the status read, and its output joins bit 3 of that register's input while the address is 0x01. A first version of the RTL patch joined ``status_read & flag`` to bit 3 directly. The bit was gone before the data left, and the respin testbench's ``drop_seen`` run failed on it.
+The second change adds a sticky flag, set when a full queue drops a report and read in bit 3 of ``STATUS``. The base keeps the drop event (``report_drop``) and the status read select (``status_read``) as named nets. The flag is a spare scan flop on an ungated ``clk`` leaf near the register file, with its next state from spare gates. The read data leaves the register file three cycles after the access, from a register that reloads in every cycle while the address is held. A second spare flop therefore copies the flag on the status read, and its output joins bit 3 of that register's input while the address is 0x01. Joined to bit 3 directly, ``status_read & flag`` would be gone before the data leaves, and the respin testbench's ``drop_seen`` run fails on such a patch.
 
 The netlist edit (``eco/change2_top.edits``) takes thirteen spare gates and two spare flops, traced on the top's final netlist. The flag's next state is one OAI22 of the inverted drop event, the core reset, the flag's own QN and the inverted keep term of the ``REPORTS_DROPPED`` counter (that counter's ``~(reset | clear)``, which the base already holds). The copy's is an AOI22 multiplexer on the status read, with an inverter and a NOR2 for the reset. The status read is built again from the base's access, write and address decode nets by a NAND2 and a NOR2, because the router cannot reach the pin of the base's own ``status_read`` driver among the held wires. Bit 3 of the read register takes the base's next state ORed with the copy while ``access_address`` is 0x01, from the base's two address decode nets, through a NAND2, two NOR2 and an inverter. The two spare flops are on scan chain 18 and stay on it, and their QN nets keep their names. Both changes stay far below the 30 spare gates allowed per instance. Spares in the dense row beside the register file were avoided where a pin via could not reach M2's minimum area or a new pin via fell off the routing grid, and no group's tie net is rerouted unless the edit already uses that group (see the run record Exact aging in revisions A and B).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change has been made since, for the placed timing of the frozen RTL, whose worst paths started at the slices-ready register: the master table's ``run`` is a register of its own, loaded one edge earlier with the same value (9d58b5a). A second one followed for the placed timing of that commit, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers: the compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, one cycle later than before (see the run record of the top's placed timing). A third added a pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``), for the setup of slice 3's scan outputs in the ``func`` mode at sign-off; they are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test). A fourth gave the top exact aging for design review case R1, with the refreshed memory of Exact aging in the master table. It adds the top's sixth SRAM, so the top was placed and routed again (see Top implementation). The die outlines under Floorplan and the floorplan check that holds them date from the same point.
+The RTL is frozen at commit ea4ee90. The last changes before it came from the placed and tree-stage timing of the top: the smoother's update and compares were restructured, register reads take three cycles, and the decision counters register each slice's ``dec_valid`` before counting (see the run records of the top's placed timing and clock tree). From this commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. Four changes have been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Commit
+   * - The master table's ``run`` is a register of its own, loaded one edge earlier with the same value.
+     - Placed timing of the frozen RTL, whose worst paths started at the slices-ready register.
+     - 9d58b5a
+   * - The smoother's threshold compare flags are registered, so the levels reach the slices four cycles after the depths are sampled.
+     - Placed timing, whose worst paths ran from the smoother's averages through the seven threshold compares and the level count into the ``lvl_level`` registers (see the run record of the top's placed timing).
+     - 407b78e
+   * - A pipeline register at each end of every slice chain in the top (``scan_pipeline_in``, ``scan_pipeline_out``). They are in the RTL because sign-off's equivalence checks compare each input of a hardened block with the RTL (see Test).
+     - Setup of slice 3's scan outputs in the ``func`` mode at sign-off.
+     - 8e0dd25
+   * - Exact aging in the master table, with the refreshed memory of Exact aging in the master table and the top's sixth SRAM.
+     - Design review case R1, whose failing run is ``top:r1``.
+     - d342ba2
 
 Top implementation
 ------------------
 
-The top is built by its own scripts under ``flow/top``, from synthesis to the timing ECO. The slice keeps the scripts under ``flow/pnr``, ``flow/scan`` and ``flow/synth`` with which it was laid out. The top keeps its outline (340.848 x 170.370 um), its pins and its four slice positions, so its abstract has the pins, outline and header of the top laid out before exact aging, and its obstructions follow its own shapes.
+The top is built by its own scripts under ``flow/top``, from synthesis to the timing ECO. The slice keeps the scripts under ``flow/pnr``, ``flow/scan`` and ``flow/synth`` with which it was laid out. The top keeps its outline (340.848 x 170.370 um), its pins and its four slice positions, so its abstract has the same pins, outline and header as the tops of releases 1.0 and 1.1, and its obstructions follow its own shapes.
 
 Synthesis
 ~~~~~~~~~
@@ -232,7 +251,7 @@ The sixth macro takes rows from the logic column, and the top's cells then need 
 Clock tree
 ~~~~~~~~~~
 
-Hold buffers were the largest cost of the top laid out before exact aging: its final database held 6,742 of them. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). The top's tree therefore aligns the slice pins at both corners and orders each scan chain by clock leaf.
+Hold buffers are the largest cost of the top. The top of releases 1.0 and 1.1 held 6,742 of them in its final database, and the aim is half that number. In the tree run that set the tree's method, about 2,050 of 6,510 ended on scan inputs, many of them chain links between taps, and the slice pins, aligned with the top's median register at SS, landed 55 to 67 ps after it at FF (see the run record of the top's clock tree). The top's tree therefore aligns the slice pins at both corners and orders each scan chain by clock leaf.
 
 The alignment at both corners cannot come from one kind of buffer. The slice's view scales its insertion delay by 177/266 from SS to FF, while the top's LVT tree scales by about 0.53, so a slice aligned at SS is late at FF. The trunk's branch to the slice pins, and the buffers that pad it, are therefore RVT cells, whose delay falls by about half from SS to FF, and the top's own tree is LVT. The slices then stand 23 to 38 ps after the taps' median at FF instead of about 55. An SLVT tree for the top's own registers aligned the slices within 12 ps, but it lengthened every register's clock at FF, and with it the on-chip variation that hold repair answers.
 
@@ -271,4 +290,4 @@ Each configuration has its own sign-off configuration under ``signoff/``. Revisi
 Build and release
 ~~~~~~~~~~~~~~~~~
 
-Every level runs at a pinned 12 threads, because the router's result depends on the thread count. The GDS is written without a date, so an unchanged layout gives the same bytes. A release is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C and writes their hand-off views, followed by ``signoff run --release`` on all five configurations. ``make release_compare`` then holds both revisions' slice netlists and abstracts to the checksums of release 1.0, since the slices have not changed since.
+Every level runs at a pinned 12 threads, because the router's result depends on the thread count. The GDS is written without a date, so an unchanged layout gives the same bytes. A release is one ``make signoff`` from an empty build folder of one commit, which builds and signs off revisions A, B and C and writes their hand-off views, followed by ``signoff run --release`` on all five configurations. ``make release_compare`` then holds both revisions' slice netlists and abstracts to the checksums of release 1.0, since the slices are the same in every release.

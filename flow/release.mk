@@ -13,8 +13,8 @@ release_reference:
 	$(PYTHON) scripts/compare_release.py extract $(RELEASE_RECORD) --out $(RELEASE_REFERENCE)
 
 # Compare revisions A and B's slice netlists and abstracts with release 1.0 and report the other
-# views. The tops of both revisions were laid out again for exact aging after release 1.1, so no
-# release holds them yet. Run it after the hand-off: it also records every final DEF's checksum there.
+# views, the tops' among them, since release 1.0's tops are another layout. Run it after the
+# hand-off: it also records every final DEF's checksum there.
 RELEASE_LEVELS := aps_slice
 
 release_compare:

@@ -4,116 +4,92 @@ The adaptive path selector picks an uplink for every packet that four 800G ingre
 
 <img src="runs/aps_block.png" alt="The block's floorplan" width="600">
 
-The picture is the whole block of revision A from the final databases of the working build of exact aging (runs/aps_block.png, drawn by `make block_image`): the top's logic (grey) and its six SRAMs in two columns at the west end, the four slices in a row along the south edge with their own cells (green) and table SRAMs, and the supply straps faint.
+The picture is the whole block of revision A from the final databases of the release 1.2 run (runs/aps_block.png, drawn by `make block_image`): the top's logic (grey) and its six SRAMs in two columns at the west end, the four slices in a row along the south edge with their own cells (green) and table SRAMs, and the supply straps faint.
 
 ## Status
 
-**Release 1.1 (commit 752090e) is the current release.** It ships revisions A, B and C. `make signoff` in a clean clone of 752090e, from an empty build folder, ran its 59 steps in 183 minutes, and every step passed: revision A's two levels to GDS with their timing ECOs, their sign-off and the project's own checks; revision B's respin of both levels as metal-only ECOs on A's final databases, with its sign-off and checks; revision C's top, built again on revision B's slice, with its sign-off and checks; then the hand-off views of all three and the comparison of A and B with release 1.0. `signoff run --release` then ended SIGNOFF PASS on all five configurations: `signoff/aps_slice.toml` (29 checks), `signoff/aps_top.toml` (30), `signoff/aps_slice_respin.toml` (30), `signoff/aps_top_respin.toml` (31) and `signoff/aps_top_revc.toml` (30). Revisions A and B's hand-off netlists and abstracts equal release 1.0's, and every final DEF of the run equals the working build's. The run record is runs/2026-12-26-release-1-1.rst.
+**Release 1.2 (commit 4edb26d) is the current release, and the design is signed off.** It ships revisions A, B and C, and all three age exactly. `make signoff` in a clean clone of 4edb26d, from an empty build folder, ran its 59 steps in 197 minutes, and every step passed: revision A's two levels to GDS with their timing ECOs, their sign-off and the project's own checks; revision B's respin of both levels as metal-only ECOs on revision A's final databases, with its sign-off and checks; revision C's top, built on revision B's slice, with its sign-off and checks; then the hand-off views of all three and the comparison of the slices with release 1.0. `signoff run --release` then ended SIGNOFF PASS on all five configurations. The run record is runs/2026-12-27-release-1-2.rst.
 
-Release 1.0 (commit 1303e06) shipped revisions A and B; its record is runs/2026-12-25-release-1-0.rst. Its base stages came from an earlier run of the same clone, so it was not one run from an empty build folder; release 1.1 is, and it rebuilt A and B to the same netlists and abstracts.
-
-Main has moved on from release 1.1. Revisions A and B now age exactly: the top keeps a refreshed bit for each of the 8,192 entries of the master table in a sixth SRAM, and a visit lowers only the entries that no report wrote since the row's previous visit (Interface, Aging; design review case R1). Releases 1.0 and 1.1 shipped A and B with an ager that lowered every quality of a visited row, so a path reported with quality 1 every 2,048 cycles read 0 in 45.2% of its lookups (`+test=r1` on release 1.1's master table: 30,084 of 66,576); in main it reads 0 in none. Revision A's top was therefore placed and routed again with the top's own scripts (`flow/top`, which revision C's top had used), and revision B's change 2 was traced and routed again as a metal-only ECO on that new top. The slices are unchanged and rebuild to release 1.0's netlists and abstracts. Revision C's sources are now revision B's: its RTL is the same as before, and it was not built again (below). The figures of the new tops are from the working build of this change (runs/2026-12-26-exact-aging-revisions-a-b.rst), not from a release run. Release 1.2 is not made, and the second table below gives release 1.1's figures.
-
-| Main's working build | Rev. A top | Rev. B top |
-|---|---|---|
-| `signoff run` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Setup at SS, hold at FF (WNS, ps) | +12.6, +7.7 | +12.3, +7.7 |
-| Flat timing across the hierarchy, setup and hold (ps) | +6.4, +5.3 | +6.3, +5.3 |
-| Power on the workload (mW) | 266.3 with four slices and 22 SRAMs | 266.3, as revision A |
-| Static drop, VDD and VSS (limit 2%) | 1.368%, 1.302% | 1.368%, 1.302% |
-| Standard cells at synthesis, logic without buffers | 28,262, 26,342 | - |
-| Standard cells in the final database, hold buffers | 38,155, 5,061 (582 on scan inputs) | as revision A |
-| Placed WNS at SS (ps, plan -42) | -36.2, no overflow | - |
-| Spares, reach; spare cells used (limit 30), nets rerouted | 4.21% of instances, 9.7 um | 15 of 1,694, 29 nets |
-| Layers through M1 against revision A's GDS | - | 19 equal |
-| Own checks: floorplan, crossings, spares, scan shift of 21 chains, four-state reset (RTL and final netlist), SLVT (1.5%) | pass | pass |
-| R1 case, lookups that read quality 0 (`+test=r1`) | 0 of 66,576 | 0 of 66,576 |
-
-The slices of both revisions signed off again in the same build: `signoff/aps_slice.toml` SIGNOFF PASS (29 checks, setup +5.2 ps, hold +4.7 ps) and `signoff/aps_slice_respin.toml` SIGNOFF PASS (30 checks), as in release 1.1.
-
-| Release 1.1 figure | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
+| Release 1.2 | Rev. A slice | Rev. A top | Rev. B slice | Rev. B top | Rev. C top |
 |---|---|---|---|---|---|
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| Setup at SS (WNS, ps) | +5.2 | +10.1 | +4.3 | +9.9 | +10.7 |
-| Hold at FF (WNS, ps) | +4.7 | +6.3 | +4.7 | +6.3 | +1.0 |
-| Flat timing across the hierarchy, setup and hold (ps) | - | +6.4, +5.3 | - | +5.6, +5.3 | +6.3, +5.3 |
-| Power on the workload (mW) | 49.1 | 257.2 with four slices | 49.1 | 257.2 with four slices | 266.5 with four slices |
-| Static drop, VDD (limit: slice 1%, top 2%) | 0.318% | 1.366% | 0.318% | 1.366% | 1.374% |
-| Standard cells in the final database | 36,725 | 37,971 | 36,725 | 37,971 | 37,573 |
-| Spare cells used (limit 30), nets rerouted | - | - | 0, 2 | 13 of 1,638, 26 | - |
-| Layers through M1 against the base GDS | - | - | 19 equal | 19 equal | - |
+| Setup at SS, hold at FF (WNS, ps) | +5.2, +4.7 | +12.6, +7.7 | +4.3, +4.7 | +12.3, +7.7 | +10.6, +7.2 |
+| Flat timing across the hierarchy, setup and hold (ps) | - | +6.4, +5.3 | - | +6.3, +5.3 | +5.3, +3.0 |
+| Power on the workload (mW) | 49.1 | 266.3 with four slices | 49.1 | 266.3 with four slices | 266.4 with four slices |
+| Static drop, VDD (limit: slice 1%, top 2%) | 0.318% | 1.368% | 0.318% | 1.368% | 1.368% |
+| Standard cells in the final database | 36,725 | 38,155 | 36,725 | 38,155 | 38,023 |
+| Hold buffers in the final database | - | 5,061 | - | 5,061 | 4,887 |
+| Spare cells used (limit 30), nets rerouted | - | - | 0, 2 | 15 of 1,694, 29 | - |
+| Layers through M1 against revision A's GDS | - | - | 19 equal | 19 equal | - |
 | Scan chains shifted | 4 of 4 | 21 of 21 | 4 of 4 | 21 of 21 | 21 of 21 |
+
+Releases 1.0 and 1.1 carry the ager of design review case R1, which lowers every quality of a visited row. On release 1.1's master table a path reported with quality 1 every 2,048 cycles reads 0 in 30,084 of 66,576 lookups and in release 1.2 in none (`+test=r1` in `scripts/respin_bench.sh`, runs/2026-12-26-exact-aging-revisions-a-b.rst). The integration notes (Releases) list every release with its commit and checksums.
 
 Open, each with its reason:
 
-- Release 1.2: no release holds the tops of exact aging. A release is one `make signoff` of one commit from an empty build folder, then `signoff run --release` on all five configurations (about 4.5 hours), and it was not run for this change.
 - The block has 22 SRAM macros, one more than the 21 of the requirements' opening statement, because exact aging needs a refreshed bit for each of the 8,192 entries. In flops the bits with their logic would take the top past its ceiling of 30,000 cells, and every bit of the master table's macros is a quality that the broadcast carries (design review case E1). This is open for the customer's decision.
-- The tops of revisions A and B are new layouts, so revision B is a metal-only respin of the new revision A and not of the revision A that releases 1.0 and 1.1 shipped. The `ID` register reads 0xA957 in every revision and release (design review case E2).
-- Hold buffers: the top's final database holds 5,061, against the aim of half of the 6,742 of the top laid out before exact aging (pending row `top_hold_buffers`; Implementation plan, Clock tree). Most of them delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
-- The top respin's frozen check passes with 14 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (below).
+- The tops of revisions A and B in release 1.2 are new layouts, so revision B is a metal-only respin of release 1.2's revision A and not of the revision A of releases 1.0 and 1.1. The `ID` register reads 0xA957 in every revision and release (design review case E2).
+- Hold buffers: the top's final database holds 5,061 in revisions A and B and 4,887 in revision C, against the aim of half of the 6,742 of releases 1.0 and 1.1 (pending row `top_hold_buffers`; Implementation plan, Clock tree). Most of them delay the queue-depth and report inputs, whose minimum input delay of 0 meets the late derate on the whole capturing clock path at FF.
+- The top respin's frozen check passes with 14 nets excepted on M1; the GDS XOR through M1 is the check that stands for those vias (Revisions, below).
 - The respin's routing method keeps corner spacing to held nets only by the script's own corner step (`metal_eco.py corners`), and joins a pin via to a router wire that ends inside its pad by the splice step, with the database step's own connectivity check (runs/2026-12-25-release-1-0.rst).
 - The other items under Other open items and known weaknesses, below.
 
 ### Targets of the requirements
 
-The slice's figures below are from the release 1.1 run (the slices are unchanged), and the top's from main's working build of revision A (runs/2026-12-26-exact-aging-revisions-a-b.rst); revisions B and C's are in the tables above.
+The figures below are revision A's, from the release 1.2 run (runs/2026-12-27-release-1-2.rst); revisions B and C's are in the table above.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps, WNS >= 0 | slice +5.2 ps; top +12.6 ps (sign-off) | release run; top from the working build |
-| Hold at FF | >= 0 | slice +4.7 ps; top +7.7 ps (sign-off) | same runs |
-| Decisions per cycle, sustained workload | 4 | 4.000 | same runs, top bench `+test=workload` |
-| Descriptor to decision | <= 12 cycles | 9 cycles | same runs |
+| Core clock, setup at SS with OCV | 833 ps, WNS >= 0 | slice +5.2 ps; top +12.6 ps (sign-off) | release 1.2 |
+| Hold at FF | >= 0 | slice +4.7 ps; top +7.7 ps (sign-off) | same run |
+| Decisions per cycle, sustained workload | 4 | 4.000 | same run, top bench `+test=workload` |
+| Descriptor to decision | <= 12 cycles | 9 cycles | same run |
 | Row write seen by the next cycle's lookup | yes | yes, forwarding runs pass | same run, slice bench `+test=forwarding` and the vectors |
 | Cells per slice (plan 26,000) | ceiling 52,000 | 31,026 standard cells at synthesis (`UPLINKS` = 24), 36,725 in the final database | same run |
-| Cells at the top's own level (plan 15,000) | ceiling 30,000 logic cells | 26,342 logic cells without buffers (28,262 standard cells) at synthesis, 1.76 times the plan; 38,155 in the final database | working build |
-| Cells in all (plan about 119,000) | - | 152,366 at synthesis, 184,855 in the final databases; what the plan left out is in the Implementation plan, Levels | same runs, `scripts/cell_count.py` |
-| Placed timing | WNS >= -42 ps | slice +44.6 ps; top -36.2 ps | same runs; earlier runs in runs/README.rst |
-| SLVT share per level | <= 25% | slice 0.7%; top 1.5% | same runs, `scripts/slvt_share.py` on each final DEF |
+| Cells at the top's own level (plan 15,000) | ceiling 30,000 logic cells | 26,342 logic cells without buffers (28,262 standard cells) at synthesis, 1.76 times the plan; 38,155 in the final database | same run |
+| Cells in all (plan about 119,000) | - | 152,366 at synthesis, 185,055 in the final databases; what the plan left out is in the Implementation plan, Levels | same run, `scripts/cell_count.py` |
+| Placed timing | WNS >= -42 ps | slice +44.6 ps; top -36.2 ps (revision C -18.8 ps) | same run; earlier runs in runs/README.rst |
+| SLVT share per level | <= 25% | slice 0.7%; top 1.5% | same run, `scripts/slvt_share.py` on each final DEF |
 | Utilization of a partition | 52% on the final database | 52.4% | same run, slice sign-off |
-| Outline | frozen at RTL freeze | slice 67.284 x 156.060 um (10,500 um2, goal at most 10,501); top 340.848 x 170.370 um (58,070 um2, goal at most 58,071), 2.0006:1 | same runs, sign-off goals and the floorplan check |
-| Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | same runs, floorplan check |
-| Top nets over the slices | none longer than the 150 um wire limit | 0 nets with pins on both sides of the slices, 0 routed stretches over 150 um | same runs, `scripts/slice_crossings.py` |
-| Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top 4.21% (4.44% without taps), 9.7 um | same runs, `make check_spares` |
-| Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports, each slice chain with a pipeline register at both ends in the top; the shift simulation passes every chain of both final layouts | same runs, `scripts/scan_shift_sim.py` |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.318%; top 1.368% (VDD), 1.302% (VSS) | same runs |
-| Power on the workload | - | slice 49.1 mW each; top 266.3 mW with its four slices and 22 SRAMs | same runs |
-| DRC, LVS | clean | slice 0 markers, LVS pass; top 0 markers on the deck's 126 sampled windows, LVS pass | same runs |
-| Flat timing across the hierarchy | - | setup +6.4 ps at SS, hold +5.3 ps at FF | working build, `make flat_timing` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels; top lines 99.68%, branches 98.11%, 30 of 30 and 19 of 20 | same runs |
+| Outline | frozen at RTL freeze | slice 67.284 x 156.060 um (10,500 um2, goal at most 10,501); top 340.848 x 170.370 um (58,070 um2, goal at most 58,071), 2.0006:1 | same run, sign-off goals and the floorplan check |
+| Channels between partitions | <= 12 um | 2.268 um between slices, 10.8 um north channel | same run, floorplan check |
+| Top nets over the slices | none longer than the 150 um wire limit | 0 nets with pins on both sides of the slices, 0 routed stretches over 150 um | same run, `scripts/slice_crossings.py` |
+| Spares | >= 3% of instances, 20 um reach | slice 3.43% (3.60% without taps), 8.7 um; top 4.21% (4.44% without taps), 9.7 um | same run, `make check_spares` |
+| Scan | full scan, chains per domain | 4 chains per slice, 21 at the top's ports, each slice chain with a pipeline register at both ends in the top; the shift simulation passes every chain of both final layouts | same run, `scripts/scan_shift_sim.py` |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.318%; top 1.368% (VDD), 1.303% (VSS) | same run |
+| Power on the workload | - | slice 49.1 mW each; top 266.3 mW with its four slices and 22 SRAMs | same run |
+| DRC, LVS | clean | slice 0 markers, LVS pass; top 0 markers on the deck's 126 sampled windows, LVS pass | same run |
+| Flat timing across the hierarchy | - | setup +6.4 ps at SS, hold +5.3 ps at FF | same run, `make flat_timing` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels; top lines 99.68%, branches 98.11%, 30 of 30 and 19 of 20 | same run |
 
-RTL freeze was declared at commit ea4ee90 (Implementation plan, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test. Four have been made since: three for timing named in a run record (the master table's `run` became a register of its own, 9d58b5a; the smoother's threshold compare flags are registered, so the levels reach the slices four cycles after the depths are sampled, 407b78e; each slice chain passes a pipeline register at each end in the top, 8e0dd25), and exact aging in the master table for design review case R1, whose failing run is `+test=r1`.
 
-### The respin (revision B)
+The RTL is frozen at commit ea4ee90. Each change since then has a reason from a report, a review or a failing test, and the Implementation plan (RTL freeze) lists the four that were made.
 
-Both changes are specified in the interface document (Decision; Registers); their RTL and testbench changes are patches in `eco/`, and their netlist edits are `eco/change1_slice.edits` and `eco/change2_top.edits`. `scripts/respin_bench.sh` runs both testbenches on the patched RTL: 28 runs are as expected on revision B and 27 on revision A, where the four new runs fail as they must and `+test=r1` fails on release 1.1's master table. `flow/eco/metal_eco.py` routes only the changed nets against the base's other nets held as fixed shapes (runs/2026-12-24-respin-trial.rst, runs/2026-12-25-respin-top.rst).
+### Revisions
 
-- Change 1 in the slice is two pin moves onto an existing `~(hash_mode | zero_total)` net and takes no spare gate. Its layout is release 1.1's; in this build `signoff run signoff/aps_slice_respin.toml` ended SIGNOFF PASS (30 checks) on the GDS that the top respin reads.
-- Change 2 at the top was traced again on the new revision A top. It takes thirteen spare gates and two spare flops (15 of 30 allowed) and reroutes 29 nets, all of them the edit's; `metal_eco.py compare` finds no other net changed, and the GDS XOR through M1 against revision A's top is clean. The router could not reach the pin of the base's own status read select among the held wires, so the edit builds that select again from the base's access, write and address decode nets (runs/2026-12-26-exact-aging-revisions-a-b.rst). `signoff run signoff/aps_top_respin.toml` in the working build ended SIGNOFF PASS (31 checks; setup +12.3 ps, hold +7.7 ps, power 266.3 mW as in the base, `nets_rerouted` 29, `cells_added`, `cells_removed`, `cells_resized` and `cells_moved` 0), and flat timing with the respin slices gives +6.3 ps setup and +5.3 ps hold. The respin top's abstract equals revision A's pin by pin, with the same obstructions and header (`scripts/lef_compare.py`). Its `[frozen]` table lists 14 nets under `except`: the frozen check counts a new VIA12 as a change of M1, and each of those nets has one (on the outputs of the thirteen gates, and one that the router put inside a spare XOR2 input) whose M1 pad lies inside the pin's own M1. The GDS XOR through M1 is clean, so the M1 mask is unchanged. This is a waiver, and it is written in the configuration with its reason.
-- The edit for the layout of releases 1.0 and 1.1 is kept as `eco/release_1_1/change2_top.edits`, with release 1.1's aging patches for revision C; they apply to commit 37e8e36 and are outside the build and CI.
+Revision B is a metal-only respin of revision A with two changes, both specified in the interface document (Decision; Registers). Their RTL and testbench changes are patches in `eco/`, and their netlist edits are `eco/change1_slice.edits` and `eco/change2_top.edits`. `scripts/respin_bench.sh` runs both testbenches on the patched RTL: 28 runs are as expected on revision B and 27 on revision A, where the four new runs fail as they must and `+test=r1` fails on release 1.1's master table. `flow/eco/metal_eco.py` routes only the changed nets against the base's other nets held as fixed shapes (runs/2026-12-24-respin-trial.rst, runs/2026-12-25-respin-top.rst). The bench figures are from runs/2026-12-26-exact-aging-revisions-a-b.rst, on the sources of release 1.2.
 
-### Revision C
+- Change 1 in the slice is two pin moves onto an existing `~(hash_mode | zero_total)` net and takes no spare gate.
+- Change 2 at the top takes thirteen spare gates and two spare flops (15 of 30 allowed) and reroutes 29 nets, all of them the edit's. `metal_eco.py compare` finds no other net changed, and the GDS XOR through M1 against revision A's top is clean. The router cannot reach the pin of the base's own status read select among the held wires, so the edit builds that select again from the base's access, write and address decode nets (runs/2026-12-26-exact-aging-revisions-a-b.rst). The respin top's abstract equals revision A's pin by pin, with the same obstructions and header (`scripts/lef_compare.py`).
+- The respin top's `[frozen]` table lists 14 nets under `except`. The frozen check counts a new VIA12 as a change of M1, and each of those nets has one (on the outputs of the thirteen gates, and one that the router put inside a spare XOR2 input) whose M1 pad lies inside the pin's own M1. The GDS XOR through M1 is clean, so the M1 mask is unchanged. This is a waiver, and it is written in the configuration with its reason.
+- The edit for the top of releases 1.0 and 1.1 is kept as `eco/release_1_1/change2_top.edits`, with release 1.1's aging patches for revision C. They apply to commit 37e8e36 and are outside the build and CI.
 
-Revision C is revision B's sources with the top placed and routed again by the top's scripts, over the revision B slice, and behaves as revision B does. Until this change it was the only revision with exact aging, as a patch of its own. Its RTL and constraints are those of 37e8e36, its scripts differ from them only in their folder and in comments, and its testbench only in the order of its tasks, so its layout was not built again for this change, and its figures are those of 37e8e36's working build: SIGNOFF PASS (30 checks), setup +10.6 ps, hold +7.2 ps, flat timing +5.3 ps and +3.0 ps, 4,887 hold buffers (runs/2026-12-26-revision-c-placed-timing.rst). `REVISION=C scripts/respin_bench.sh` passes its 28 runs on the new sources. Release 1.1's revision C places at -47.3 ps and signs off at hold +1.0 ps (Release 1.1 figures above); main's meets the plan's -42 ps (-18.8 ps) and release 1.1's revision A hold of +6.3 ps. The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout, so `scripts/lef_compare.py --new-layout` checks it.
-
-<img src="runs/aps_top_revc_route.png" alt="Revision C top, routed" width="600">
-
-The picture is release 1.1's revision C routed top from its GDS (`scripts/gds_image.py`); the sixth SRAM stands at the south end of the east macro column, as in revision A's new top.
+Revision C is revision B's sources with the top placed and routed again by the top's scripts, over the revision B slice, and behaves as revision B does. `REVISION=C scripts/respin_bench.sh` passes its 28 runs (runs/2026-12-26-exact-aging-revisions-a-b.rst). The top's abstract has the pins, outline and header of revision A's, and its obstructions follow its own layout, so `scripts/lef_compare.py --new-layout` checks it. Its crossing exceptions name their launching registers (Implementation plan, Revisions).
 
 Flat timing. The top's timing ECO gives every input-port and slice-output path 40 ps of setup margin and the paths into the slices 60 ps, by threshold swaps that keep the hold margin at FF, because flat timing counts the port budgets from a reference 28.7 ps later than the top's own timing and finds a slice output 26.4 ps later than its timing view (runs/2026-12-25-revision-c-top.rst).
 
 ### Other open items and known weaknesses
 
 - Two slice mutants survive and cannot be seen at the ports: a table macro's read enable stuck at 1 (it only reads words that no lookup uses) and stage 3's clock-gate enable stuck at 1 (stage 4 samples stage 3 only when its valid bit says so). Two top mutants survive: control mutant 93 in the ager's epoch-end compare, which differs only when `AGE_EPOCH` is lowered to one slot before the epoch in progress, and mutant 11 in the `init_count == 127` term of the registered `run`, which matters only if every slice were ready while the table still initialises, and the core reset rules that out.
+- Mutant draws other than sign-off's own were not run on release 1.2's sources. On revision C's sources of 1e77695, `--seed 2` and `--seed 3` caught 24 and 23 of 30, under the bar of 26, and every survivor was in logic that revision B already had.
 - The timing ECO at both levels is limited to threshold swaps, because the flow's detailed router breaks the wiring of untouched nets when an ECO reroutes a few nets on a routed database (runs/2026-12-24-slice-rebuild.rst). The respin's method holds those nets as fixed shapes instead.
-- The top's drop figure depends on the slice's abstract listing its supply straps as pieces centred on the top's M6 crossings, because sign-off joins a block's current at the middle of each supply pin shape. With whole straps the same layout read 4.9% in an earlier whole run (Implementation plan, Power grid).
-- The crossing exceptions of revisions A and B name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints). Revision C's name the 26 and 18 launching registers, and its constraints stop on a count that differs. The per-exception endpoint lists of the plan were read on 8e0dd25's top and not again on the new top, where sign-off counts 4,678 excepted endpoints.
-- Mutants: the official draw passes at every top, and with `--seed 2` and `--seed 3` revision C's bench caught 24 and 23 of 30 in an earlier session, under the bar of 26; every survivor of those draws was in logic that revision B already had. Those draws were not run on the new sources.
-- Revision C now has revision B's function, yet a release still needs its sign-off, and the release 1.2 attempt failed on revision C alone (design review case E6).
-- Placed slack of nearly equal netlists moves by 30 to 80 ps: revision A's new top placed at -36.2 ps and revision C's at -18.8 ps from the same scripts and nearly the same RTL, each on one synthesis result. A flat synthesis of the same smoother RTL once gave a path 115 ps slower than another.
-- The slice's view gave `upd_valid` into slice 3's update clock gate at least 50.4 ps more setup than flat timing found (release 1.2 attempt: at least 46.6 ps in the view, -3.8 ps flat); the top's ECO keeps 60 ps on the paths into the slices for it. The cause was not found.
-- `make respin_slice` and `make respin_slice_views` on an empty build folder stop for want of revision A's slice GDS and abstract: run `make gds views LEVEL=aps_slice` first. `make signoff` orders these steps itself.
+- The top's drop figure depends on the slice's abstract listing its supply straps as pieces centred on the top's M6 crossings, because sign-off joins a block's current at the middle of each supply pin shape. With whole straps the same layout read 4.9% (Implementation plan, Power grid).
+- The crossing exceptions of revisions A and B name clocks, not registers, so a new unsynchronized crossing between `clk` and `ring_clk` would be covered without a check (Implementation plan, Constraints). Revision C's name the 26 and 18 launching registers, and its constraints stop on a count that differs. The per-exception endpoint lists of the plan were read on 8e0dd25's top and not on release 1.2's, where sign-off counts 4,678 excepted endpoints (4,682 in revision C).
+- Revision C has revision B's function, yet it stays a delivered revision, so every release builds and signs it off (design review case E6).
+- Placed slack of nearly equal netlists moves by 30 to 80 ps: revision A's top places at -36.2 ps and revision C's at -18.8 ps from the same scripts and nearly the same RTL, each on one synthesis result. A flat synthesis of the same smoother RTL once gave a path 115 ps slower than another.
+- The slice's view gave `upd_valid` into slice 3's update clock gate at least 50.4 ps more setup than flat timing found (the failed release attempt of 1d8bc63, runs/2026-12-26-release-1-2-attempt.rst: at least 46.6 ps in the view, -3.8 ps flat); the top's ECO keeps 60 ps on the paths into the slices for it. The cause was not found.
 - The slice's timing view gives the arc from `clk` to `dec_valid` at SS as 591.2 ps in the top's timing; in flat timing the slice's own register and logic reach that pin 26.4 ps later. Its cause was not found. An integrator who times the top from the views alone sees slice-output paths up to about 26 ps better than they are; flat timing, which the project runs on every top, shows them, and the top's ECO keeps 40 ps of margin on them.
+- `make respin_slice` and `make respin_slice_views` on an empty build folder stop for want of revision A's slice GDS and abstract: run `make gds views LEVEL=aps_slice` first. `make signoff` orders these steps itself.
 
 ## Using the repository
 
